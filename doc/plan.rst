@@ -1,0 +1,590 @@
+.. ============================================================================
+.. plan.rst : Carport-SEQ specification, floorplan and clocking
+.. ============================================================================
+
+==========================================
+Carport-SEQ stepped-rail drive sequencer
+==========================================
+
+1. Design
+=========
+
+Carport-SEQ drives the high-voltage switch array of a 256-nozzle piezo
+printhead. Each nozzle is switched between eight supply rails in a sequence of
+up to 15 steps per fire cycle. The sequencer holds each nozzle's current and
+next rail, compares the time of its next edge with a shared tick counter on
+every clock cycle, and switches the registered rail output on a match. A
+refill engine per bank then fetches the nozzle's next step from the bank SRAM.
+
+The block is one flat design, ``carport_seq``, on sky130 (sky130_fd_sc_hd) at
+80 MHz. The channel count is 32 times the top-level parameter ``NUM_BANKS``,
+which is 8 in this design (section 9.4). Every figure below is for 8 banks.
+
+The block sits between the switch array (rail outputs), the data receiver of
+the printhead (print-data stream) and the SPI slave (register port). Ports and
+registers are listed in the interface specification (Carport-SEQ interface
+specification, sections 2 and 4).
+
+The main parameters are given in the following table.
+
+=========================  ==========================================
+Parameter                  Value
+=========================  ==========================================
+Channels                   256, in 8 banks of 32
+Rails                      8 (3-bit rail number)
+Steps per fire cycle       up to 15 per channel
+Tick                       one clk_core cycle (12.5 ns)
+Fire cycle length          1 to 2,047 ticks, programmable
+Minimum dwell              40 ticks between edges of one channel
+Refills                    one per bank per cycle, 8 per cycle
+Grey levels                2 bits per channel, double buffered
+Bank memory                one 512 x 32 SRAM per bank, 16 words a nozzle
+=========================  ==========================================
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The block has three mutually asynchronous clocks, given in the following
+table.
+
+==========  ==============  ===============  ==============================
+Clock       Period (func)   Period (shift)   Logic
+==========  ==============  ===============  ==============================
+clk_core    12.5 ns         50 ns            channels, refill, fire
+                                             control, registers, SRAMs
+clk_data    16 ns           50 ns            print-data stream, FIFO write
+clk_reg     40 ns           50 ns            register port handshake
+==========  ==============  ===============  ==============================
+
+Both SRAM ports are clocked by clk_core.
+
+2.2 Resets
+----------
+
+Each clock has its own active-low reset (``rst_core_n``, ``rst_data_n``,
+``rst_reg_n``). A reset asserts asynchronously and is released synchronously
+to its own clock by a reset synchronizer. Every clock must run while any reset
+is asserted.
+
+A domain's reset must not leave a crossing half cleared, and no port may accept
+a transfer while the logic behind it is in reset. Each reset is therefore
+applied in two steps:
+
+1. The raw reset is synchronized into each other domain that shares a crossing
+   with it. There the port is closed and that domain's half of each shared
+   crossing is held clear. Each such domain returns an acknowledge.
+2. Once every acknowledge has been received, the internal reset of the
+   originating domain asserts. The ports and crossing halves of the other
+   domains stay closed and clear until they have seen the internal reset of
+   the originating domain released.
+
+The domains and crossings touched by each reset are listed in the following
+table.
+
+=============  ========================================  ===================
+Reset          Held clear in other domains               Ports closed
+=============  ========================================  ===================
+rst_core_n     print FIFO write half (clk_data),         pd_ready, reg_ack
+               register bridge request half (clk_reg)
+rst_data_n     print FIFO read half and frame state,     pd_ready
+               grey back buffers (clk_core)
+rst_reg_n      register bridge completion half           reg_ack
+               (clk_core)
+=============  ========================================  ===================
+
+What each reset does, as seen from outside, is given in the following list.
+
+- ``rst_core_n``: every channel, refill engine, fire control, control
+  register and status bit returns to its reset value. Rails return to rail 0.
+  The SRAM contents are kept. A register transfer that is open is dropped, and
+  is performed again after the reset if ``reg_req`` is still high. If the
+  print-data stream was in mid-frame, the receiver discards the words up to
+  and including the next ``pd_last``.
+- ``rst_data_n``: the FIFO is emptied, the frame being received is lost, the
+  grey back buffers are cleared, and the next word accepted after the reset is
+  word 0 of a new frame. A fire cycle in progress continues.
+- ``rst_reg_n``: the register port handshake returns to idle. An SRAM or
+  register write that clk_core has already taken over is completed in full,
+  and one that it has not is not performed. No word is ever written in part.
+  A fire cycle in progress continues.
+
+2.3 Minimum reset length
+------------------------
+
+The two-step sequence takes at most three edges of each clock involved in each
+direction, so the minimum lengths below give at least twice the need. They
+hold for a reset alone and for any combination applied together.
+
+==========  ===============  ===========================================
+Reset       Minimum length   Reason
+==========  ===============  ===========================================
+rst_core_n  400 ns           to clk_reg and back (6 clk_reg edges),
+                             then the reset synchronizer
+rst_data_n  200 ns           to clk_core and back (6 clk_data edges)
+rst_reg_n   400 ns           to clk_core and back (6 clk_reg edges)
+==========  ===============  ===========================================
+
+A port opens again no later than 10 cycles of its own clock after every reset
+behind it has been released.
+
+2.4 Modes
+---------
+
+The block has two modes. In ``func``, ``scan_en`` and ``scan_mode`` are 0. In
+``shift``, ``scan_mode`` is 1, all three clocks run at 20 MHz from the tester,
+and ``scan_en`` selects shift or capture. With ``scan_mode`` at 1, each
+internal reset follows its reset pin directly, and every clock gate is opened
+by ``scan_en``. The 16 scan chains do not mix clock domains: 14 are on
+clk_core, one on clk_data and one on clk_reg.
+
+3. Memory
+=========
+
+3.1 Layout
+----------
+
+Each bank has one 512 x 32 SRAM. Port 0 reads and writes, port 1 only reads.
+A nozzle (channel c of the bank, 0 to 31) owns the 16 words at
+``{c[4:0], index[3:0]}``. Word 0 is the trim word and is read on port 1. Words
+1 to 15 are the step words and are read on port 0. The register port reads and
+writes any word on port 0.
+
+3.2 Trim word
+-------------
+
+The trim word holds the channel's timing trims, as given in the following
+table.
+
+=======  ============  =====================================================
+Bits     Field         Meaning
+=======  ============  =====================================================
+4:0      rise_vernier  signed ticks (-16 to +15) added to a rise edge
+9:5      fall_vernier  signed ticks (-16 to +15) added to a fall edge
+20:10    fire_phase    base tick of the first step (0 to 2,047)
+21       enable        0: the channel makes no edge in the fire cycle
+30:22    reserved      written as 0, ignored
+31       parity        even parity: the XOR of all 32 bits is 0
+=======  ============  =====================================================
+
+3.3 Step word
+-------------
+
+Step word k (k = 1 to 15) describes the k-th edge of the waveform, as given in
+the following table.
+
+=======  ==========  =======================================================
+Bits     Field       Meaning
+=======  ==========  =======================================================
+2:0      rail        rail selected by the edge
+13:3     dwell       ticks from the previous nominal edge (0 to 2,047)
+17:14    grey_mask   bit g set: the edge switches for grey level g
+19:18    edge_class  0 none, 1 rise, 2 fall, 3 treated as none
+20       last        1: no step follows this one
+30:21    reserved    written as 0, ignored
+31       parity      even parity: the XOR of all 32 bits is 0
+=======  ==========  =======================================================
+
+Step 15 is the last step whatever its last bit says. The refill never reads
+word 0 on port 0 and never reads past the last step.
+
+4. Fire cycle
+=============
+
+4.1 Sequence
+------------
+
+The fire control is idle until a trigger. ``fire_trig`` is sampled at every
+rising edge of clk_core, and a trigger is a sample of 1 that follows a sample
+of 0. Let E be the clk_core edge at which a trigger is sampled while the fire
+control is idle. Then:
+
+1. In the cycle after E the fire control leaves idle, and the grey double
+   buffer swaps (section 6.3).
+2. Tick 0 is the clk_core cycle that starts at edge E+2, and tick t the cycle
+   that starts at edge E+2+t.
+3. Each bank preloads its 32 channels with their first step (section 5.4). The
+   preload uses the refill pipeline and has written every channel by the end
+   of tick 36.
+4. From tick 40 on, channels switch their rails. A rail edge that is due at
+   tick t appears on ``rail_sel`` at edge E+3+t.
+5. Matches stop at tick L, the programmed length (register LENGTH), or earlier
+   when every channel is done. Open refill requests are then cancelled. The
+   fire control returns to idle once every bank reports its refill pipeline
+   empty.
+
+A trigger sampled while the fire control is not idle is ignored and sets the
+OVERRUN status bit. A trigger sampled at edge E+L+8 or later is always
+accepted after a fire cycle that ran to tick L. A trigger sampled at edge
+E+L+3 or earlier is always ignored. In between, the outcome depends on the
+refills still in flight. The minimum trigger period is therefore L+8 cycles.
+
+When every channel is done before tick L, matches stop at the tick after the
+done state is seen, and the fire control is idle again at most 12 cycles
+later.
+
+4.2 Channel state
+-----------------
+
+Each channel holds the following state.
+
+================  ====  ===================================================
+State             Bits  Meaning
+================  ====  ===================================================
+rail              3     rail driven on rail_sel
+next_rail         3     rail of the pending edge
+switch            1     the pending edge changes the rail (grey mask hit)
+edge_tick         11    tick of the pending edge
+edge_class        2     class of the pending edge
+step              4     index of the pending step
+last              1     the pending step is the last
+armed             1     the pending edge is valid and may match
+done              1     no further edge in this fire cycle
+request           1     a refill is wanted
+grey_front        2     grey level used in this fire cycle
+grey_back         2     grey level being received for the next one
+================  ====  ===================================================
+
+At the trigger, every channel is disarmed and its done flag is cleared, so
+no edge tick left from the previous fire cycle can match. A channel is armed
+only by a write-back that delivers a valid edge, and it is disarmed by its
+match.
+
+4.3 Match
+---------
+
+In every tick of the run, an armed channel whose edge tick equals the tick
+matches. On a match the channel disarms, and its rail register loads the next
+rail if the switch flag is set, or holds otherwise. If the matched step was
+the last, the channel sets its done flag. Otherwise it raises a refill request
+for step ``step + 1``.
+
+4.4 End of the fire cycle
+-------------------------
+
+The rails hold their values between fire cycles. A waveform that must end at
+a rest rail programs that rail in its last step.
+
+5. Refill
+=========
+
+5.1 Pipeline
+------------
+
+Each bank has one refill engine, which serves one request per cycle. A match
+in tick t is written back at the end of tick t+5, through the stages given in
+the following table.
+
+===========  =====  =======================================================
+Stage        Cycle  Work
+===========  =====  =======================================================
+match        t      compare, rail switch, request registered
+pick         t+1    round-robin pick among the 32 requests; port-0 address
+                    ``{channel, step + 1}`` and port-1 address
+                    ``{channel, 0}`` taken by the SRAM at the end of the
+                    cycle
+read         t+2    both words read after the falling edge, captured with
+                    their parity result at each port face
+transport    t+3    the fields in use carried to the refill engine
+compute      t+4    grey mask, next edge tick, range and dwell checks
+write        t+5    channel state loaded at the end of the cycle
+===========  =====  =======================================================
+
+The round-robin pick serves the lowest-numbered request above the channel
+picked last, wrapping from 31 to 0. A burst of all 32 channels of a bank on
+one tick is therefore written back by the end of tick t+36, before the
+minimum dwell of 40 ticks has passed.
+
+5.2 Next edge tick
+------------------
+
+The channel keeps the class of its pending edge, so verniers never add up over
+successive edges. With ``v(class)`` the rise vernier for a rise, the fall
+vernier for a fall and 0 otherwise, the next edge tick is
+
+    next = edge_tick + dwell + v(next class) - v(pending class)
+
+where dwell and the next class come from the step word just read, and both
+verniers from the trim word read with it. The sum and its comparisons are
+computed without overflow (14 bits signed in the RTL; the range is -31 to
+4,125).
+
+5.3 Write-back
+--------------
+
+The write-back applies the first rule that holds, in the order given in the
+following table. The base is the pending edge tick for a refill and 0 for the
+preload.
+
+====  ==========================================  ==========================
+Rule  Condition                                   Result
+====  ==========================================  ==========================
+1     parity error in the trim word, or in the     FAULT_PARITY set, channel
+      step word of an enabled channel              done
+2     enable bit of the trim word is 0             channel done
+      (preload only)
+3     next >= L                                    channel done, no fault
+4     next < base + 40                             FAULT_DWELL set, channel
+                                                   done
+5     otherwise                                    channel armed with the new
+                                                   step
+====  ==========================================  ==========================
+
+An armed channel takes ``next_rail`` from the step's rail field, ``switch``
+from bit g of the grey mask (g being the channel's front grey level),
+``edge_tick`` = next, ``edge_class`` from the step word, the new step index,
+and ``last`` from the last bit (or 1 for step 15). A done channel holds its
+rail for the rest of the fire cycle.
+
+5.4 Preload
+-----------
+
+At the trigger each channel requests a refill of step 1, with the fire phase
+of its trim word as base tick and no pending vernier, so the first edge tick
+is ``fire_phase + dwell + v(class)`` of step 1. A first edge earlier than tick
+40 is a dwell fault.
+
+5.5 Faults
+----------
+
+FAULT_PARITY and FAULT_DWELL are sticky status bits, driven on
+``fault_parity`` and ``fault_dwell``, and cleared through the register port.
+
+6. Print data
+=============
+
+6.1 Frames
+----------
+
+A frame carries the grey levels of all 256 channels for one fire cycle, in 16
+words of 32 bits. Word w holds channels 16w to 16w+15, channel 16w+i at bits
+2i+1:2i. ``pd_last`` marks word 15. The stream is valid/ready in clk_data: a
+word is accepted at a rising edge of clk_data at which ``pd_valid`` and
+``pd_ready`` are both 1.
+
+6.2 Flow control
+----------------
+
+The words cross to clk_core through an 8-word asynchronous FIFO with
+Gray-coded pointers, and are written into the channels' back grey levels in
+word order. ``pd_ready`` is 0 while the FIFO is full, and from the edge that
+accepts ``pd_last`` until the frame has been used by a swap or discarded. The
+sequencer therefore holds at most one complete frame ahead of the fire cycle.
+
+6.3 Swap
+--------
+
+At each accepted trigger the back grey levels of every channel move to the
+front, and the back levels are cleared to 0. A frame whose ``pd_last`` was
+accepted at least 12 clk_core cycles before edge E is complete at the swap. A
+word accepted later may be used by this swap or the next one.
+
+6.4 Frame errors
+----------------
+
+The receiver keeps frame alignment in every case, as given in the following
+table.
+
+=============================  ===========================================
+Case                           Outcome
+=============================  ===========================================
+Trigger with no word of the    UNDERRUN set, every channel fires at grey
+next frame received            level 0
+Trigger after part of a        UNDERRUN set, channels whose word is
+frame                          missing fire at level 0, the rest of the
+                               frame up to ``pd_last`` is discarded
+``pd_last`` before word 15     FRAME_ERROR set, missing words are level 0
+Word 15 without ``pd_last``    FRAME_ERROR set, further words discarded up
+                               to ``pd_last``
+``rst_core_n`` in mid-frame    words up to ``pd_last`` discarded
+``rst_data_n``                 partial frame lost, next word is word 0
+=============================  ===========================================
+
+7. Register port
+================
+
+A transfer is a four-phase handshake in clk_reg. The requester raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` held stable.
+The sequencer performs the access and raises ``reg_ack``, with ``reg_rdata``
+valid for a read. The requester then lowers ``reg_req``, and the sequencer
+lowers ``reg_ack``. The request crosses to clk_core by a toggle synchronizer,
+and clk_core copies address and data into its own registers before it uses
+them. The completion returns the same way.
+
+Addresses are word addresses. 0x0000 to 0x00FF hold the control and status
+registers (Carport-SEQ interface specification, section 4). The SRAM window
+starts at 0x1000: bank b, word w is at ``0x1000 + b * 0x200 + w``. An SRAM
+access is performed on port 0 only while the bank's copy of the fire state is
+idle, which is decided at the port-0 multiplexer in the cycle of use. An
+access found busy there is acknowledged without effect, returns 0 on a read,
+and sets the REFUSED status bit.
+
+8. Units
+========
+
+Each unit is one module in one file. SRAMs, clock gates and synchronizers sit
+behind wrappers. The units are listed in the following table.
+
+==================  =====  ==================================================
+Module              Count  Function
+==================  =====  ==================================================
+carport_seq         1      top, banks and shared units
+seq_bank            8      32 channels, refill engine, bank memory, bank tick
+seq_channel         256    channel state, tick compare, rail register
+seq_refill          8      pick, state multiplexers, compute, write-back
+seq_bank_memory     8      SRAM, port-face capture, parity, transport
+seq_fire_control    1      trigger, tick counter, run and drain, faults
+seq_print_rx        1      stream handshake, FIFO, frame state, broadcast
+seq_reg_port        1      handshake, bridge, control registers, SRAM access
+seq_sram            8      wrapper of sky130_sram_2kbyte_1rw1r_32x512_8
+seq_clock_gate      many   wrapper of sky130_fd_sc_hd__sdlclkp
+seq_sync            many   two-flop synchronizer
+seq_reset_sync      2      reset synchronizer with scan bypass
+seq_reset_control   1      the two-step reset sequence of section 2.2
+==================  =====  ==================================================
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The outline is a 1.6:1 rectangle. The chip's poly-fuse bank takes the
+north-east corner: 20% of the core width by 25% of its height, plus a 10 um
+guard on its west and south sides. The keep-out is a hard placement blockage
+and a routing obstruction on every layer from li1 to met5. Utilization is the
+area of standard cells, taps and macros over the core area less the keep-out,
+and is 45% at the floorplan.
+
+With W = 1.6 H, the area left outside the keep-out is
+
+    A = W H - (0.2 W + 10)(0.25 H + 10) = 1.52 H^2 - 5.7 H - 100 (um^2).
+
+The eight SRAMs take 8 x 683.1 x 416.54 = 2.276 mm2, and the plan's 37,000
+cells about 0.42 mm2, so A must be 2.70 / 0.45 = 6.0 mm2. That gives a core
+of about 3,180 by 1,990 um. The outline is computed by the floorplan script
+from the synthesized cell area, so these figures move with the netlist
+(section 9.5 gives the built one).
+
+9.2 Bands
+---------
+
+The floor is arranged by the data flow, from the SRAMs down to the rail pins.
+Its bands, from south to north, are given in the following table.
+
+=================  =======  ================================================
+Band               Height   Content
+=================  =======  ================================================
+channel band       350 um   256 channels in pin order, each bank's refill
+                            engine under its eighth of the south edge
+lower SRAM row     417 um   banks 0, 2, 4, 6, mirrored (MX), port 0 north
+access channel     150 um   port-0 faces of both rows, their capture and
+                            parity registers, the register write path
+upper SRAM row     417 um   banks 1, 3, 5, 7 (R0), port 0 south
+control band       rest     fire control, register port, print receiver,
+                            the upper row's trim capture
+=================  =======  ================================================
+
+Column c holds the SRAMs of banks 2c and 2c+1 above their channels. Both SRAM
+rows lie below the keep-out: the top of the upper row is at about 1,350 um,
+and the keep-out starts at about 1,480 um.
+
+9.3 Track budget of the gaps
+----------------------------
+
+The SRAMs block met1 to met4, so north-south wires run in the gaps between
+columns and at the core's edges. Four columns of 683.1 um leave about 450 um
+of the 3,180 um core. The vertical layers are met2 (0.46 um pitch) and met4
+(0.92 um pitch, less the power straps), about 3.2 tracks per um together, or
+about 1,450 tracks. At the global router's usable share of about 80% on these
+layers, about 1,180 tracks remain.
+
+The plan keeps the pick, the 32:1 multiplexers and the write-back in the
+channel band, so only the following wires cross the lower row for each bank:
+two 9-bit SRAM addresses and the chip selects (20), the used step fields with
+the port-0 parity result (about 25), and the upper row's trim fields (about
+15). With the tick, the grey broadcast, the fire signals, clocks, scan and
+resets, the crossing is about 600 wires, or about half the budget.
+
+9.4 Bank count
+--------------
+
+The architects accept 6 to 10 banks. Eight banks give four columns, which fit
+the core with room for the gaps. Nine or ten banks need five columns, 3,815 um
+with 100 um gaps, against a core of 3,380 to 3,530 um, and six or seven leave
+no room for a halo beside the keep-out. ``NUM_BANKS`` is therefore 8, and a
+count other than 8 would reopen the floorplan. The frame format (section 6.1)
+and the 4-bit word index of the grey broadcast are also sized for 8 banks, so
+a larger count would change the print-data interface as well.
+
+9.5 Pins
+--------
+
+Each interface has one edge, as given in the following table.
+
+==============================================  ============================
+Ports                                           Edge
+==============================================  ============================
+rail_sel, channel 0 at the west end             south
+pd_*, clk_data, rst_data_n                      west
+reg_*, fire_trig, fault_*, clk_core,            north, west of the keep-out
+rst_core_n, clk_reg, rst_reg_n
+scan_*                                          east, below the keep-out
+==============================================  ============================
+
+10. Power grid
+==============
+
+The grid has met1 rails, met4 straps running north-south and met5 straps
+running east-west. The met5 straps are the block's power pins (VPWR, VGND).
+Each SRAM's met4 supply pins (vccd1, vssd1) are joined to met5 by a macro
+grid. No strap enters the keep-out. The static IR drop limit is 3% of the
+supply for the whole block, with 6 mW for each SRAM (an estimate, because the
+SRAM has only a typical model).
+
+11. Clock tree and timing
+=========================
+
+11.1 Trees
+----------
+
+Each clock has one tree from its pin. The SRAM clock pins hang on the
+clk_core register tree, so the half-cycle read path and the SRAM address
+setup see balanced clocks.
+
+11.2 clk_core budget
+--------------------
+
+The clk_core budget at ss_100C_1v60 with derates is given in the following
+table.
+
+==================================  ================
+Item                                ns
+==================================  ================
+period                              12.5
+setup uncertainty (3%)              0.375
+5% late derate on a 9 ns path       0.45
+scan flop penalty                   0.18
+available for logic and wire        about 11.5
+SRAM read, falling edge to capture  about 5.4 for wire
+==================================  ================
+
+The longest planned paths are the refill compute (four-input 14-bit sum with
+the dwell and range compares, about 6 ns), the pick (32-way round-robin
+arbiter, step multiplexer and about 1 mm of wire to the SRAM address pins,
+about 6 ns) and the match (bank tick to 352 comparator inputs, equality and
+rail register, about 4 ns).
+
+12. Verification
+================
+
+A Python reference model, written from this specification, generates the
+testbench's stimulus and expected results. The SystemVerilog testbench is
+self-checking and runs in Verilator. Its workload programs every SRAM word
+over the register port, streams one frame of grey levels, and runs two fire
+cycles of 2,047 ticks at the minimum trigger period with 15 steps on every
+channel. It prints ``FIGURE edges_per_fire N``, the count of rail edges that
+arrive at their programmed tick in one fire cycle, against a goal of at least
+3,840.
