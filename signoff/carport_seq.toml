@@ -32,3 +32,72 @@ sdc  = ["constraints/carport_seq.sdc"]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef   = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+#------------------------------------------------------------------------------
+# Scan
+#------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow replaces flops and stitches the 16 chains after synthesis; functional mode holds scan_en and scan_mode at 0"
+
+#------------------------------------------------------------------------------
+# Crossings
+#------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_core_n", "rst_data_n", "rst_reg_n"]
+reason = "scan_mode = 1 bypasses the reset synchronizers, so each internal reset is its pin, held by the tester in shift"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_data_n", "rst_reg_n"]
+reason = "each pin clears only its reset synchronizer (u_reset_control.u_data_pin, u_reset_control.u_reg_pin)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_core_n"]
+reason = "sampled by two-flop synchronizers in each clock; the core reset asserts only after the other domains acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_control.core_hold", "u_reset_control.data_hold", "u_reset_control.reg_hold",
+          "u_reset_control.u_core_hold_data.q", "u_reset_control.u_core_hold_reg.q",
+          "u_reset_control.u_data_hold_core.q", "u_reset_control.u_reg_hold_core.q"]
+reason = "reset holds and their acknowledges, levels held for many cycles of the receiving clock"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_print_rx.write_gray", "u_print_rx.read_gray", "u_print_rx.frame_release"]
+gated_by = ["u_reset_control.core_enter_n", "u_reset_control.u_data_hold_core.q",
+            "u_reset_control.data_enter_n", "u_reset_control.u_core_hold_data.q"]
+reason   = "Gray-coded FIFO pointers and the frame release toggle; each half is cleared by its own domain's reset and the other domain's synchronized hold"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_reg_port.request_toggle", "u_reg_port.complete_toggle"]
+gated_by = ["u_reset_control.core_enter_n", "u_reset_control.u_reg_hold_core.q",
+            "u_reset_control.reg_enter_n", "u_reset_control.u_core_hold_reg.q"]
+reason   = "register bridge request and completion toggles; each half is cleared by its own domain's reset and the other domain's synchronized hold"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_print_rx.fifo*"]
+to     = ["u_print_rx.word_data", "u_print_rx.word_last"]
+reason = "FIFO entries, written before the write pointer moves and read under the synchronized pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.hold_write", "u_reg_port.hold_addr", "u_reg_port.hold_wdata"]
+to     = ["u_reg_port.copy_write", "u_reg_port.copy_addr", "u_reg_port.copy_wdata"]
+reason = "request fields held from launch to completion, copied when the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.read_hold"]
+to     = ["u_reg_port.reg_rdata"]
+reason = "read data held from the completion toggle until the next request, loaded when the synchronized completion toggle changes"

@@ -1,0 +1,127 @@
+.. ============================================================================
+.. design_review.rst : review findings of the plan and their cover
+.. ============================================================================
+
+==========================
+Carport-SEQ design review
+==========================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Findings R1 to R11 came
+from that review, and R12 to R15 from a second reading of the plan. Each
+finding is given below with its failing case, its severity, the fix and the
+test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Verniers +6 and -4, fire phase 100, alternating rise and fall with
+       dwell 50: the second edge comes at 152, not 146, because the next tick
+       was taken from the last edge tick.
+     - high
+     - The channel keeps the class of its pending edge, and the next tick is
+       edge tick + dwell + v(next) - v(pending).
+     - bench run steps: verniers +15 and -16 over alternating classes for 15 steps, edge by edge
+   * - R2
+     - Length 2,047 and a full-bank burst at 2,030: write-backs run to 2,065
+       after idle at 2,047, so a new trigger or SRAM write meets stale
+       refills.
+     - high
+     - Matches stop at L, open requests are cancelled, and idle waits for
+       every bank's pipeline to empty. Triggers and SRAM access only in idle.
+     - bench run fire_end: a full-bank burst before L, triggers at E+L+3 to E+L+9, SRAM writes from E+L-8 to E+L+12
+   * - R3
+     - A 6-step waveform reads the unprogrammed word 7, and a 15-step one
+       wraps the 4-bit pointer to the trim word.
+     - medium
+     - A done flag after the last step, and step 15 is always last.
+     - bench run steps: short waveforms over unwritten and bad-parity words, 15 steps without a last bit
+   * - R4
+     - A trigger after 10 of 16 words shifts every later frame, and
+       ``pd_ready`` stays high in a core reset.
+     - high
+     - ``pd_last`` frames the stream, missing words fire at level 0, the rest
+       of a broken frame is discarded, and the port is closed in reset.
+     - bench runs frames and reset_min: trigger after 10 words, short and long frames, core and data resets in mid-frame, each followed by a checked frame
+   * - R5
+     - A preload before tick 0 makes a 2,047-tick cycle drop every second
+       trigger at a 2,047-cycle period.
+     - medium
+     - The preload runs inside the fire cycle (by tick 36), and the minimum
+       trigger period is L + 8.
+     - bench run workload: two fire cycles of 2,047 ticks, the second triggered at E+L+8
+   * - R6
+     - Fire phase 2,040 with +12 wraps to tick 4, and phase 5 with -9 to
+       2,044, with no fault.
+     - high
+     - The next tick is computed without overflow and checked for range.
+     - bench run steps: fire phase 2,040 with +15 and fire phase 5 with -16
+   * - R7
+     - ``rst_reg_n`` in the SRAM setup window writes a mix of old and
+       cleared address bits.
+     - high
+     - clk_core copies address and data on the synchronized toggle, and each
+       crossing half is cleared by its own domain.
+     - bench run reg_reset: rst_reg_n in each of core cycles 0 to 39 of an SRAM write, then the bank read back
+   * - R8
+     - Refill engines between the SRAM rows need about 1,880 wires across the
+       lower row against about 1,180 tracks.
+     - high
+     - Pick, multiplexers and write-back stay in the channel band, so about
+       600 wires cross.
+     - global route of the placed design with no overflow, and its congestion map (runs, placement record)
+   * - R9
+     - The bank-count rule picks 9 banks, whose 5 columns do not fit the
+       core.
+     - high
+     - A count other than 8 reopens the floorplan.
+     - first synthesis cell count and the bank-count choice (runs, placement record)
+   * - R10
+     - Port 1 faces away from port 0, so the upper row's trim data detours
+       about 1.2 mm inside the half-cycle read window.
+     - medium
+     - Capture and parity at each port face, and one transport cycle.
+     - bench run steps: full-bank burst at the minimum dwell of 40; placed slack of the read and transport stages (runs, placement record)
+   * - R11
+     - ``scan_en`` held at 1 in shift is never timed.
+     - medium
+     - ``scan_en`` is held at 0 in func and left free in shift.
+     - sign-off timing in shift mode with scan_en free; its constraints are held by signoff --early in CI
+   * - R12
+     - A done channel's 11-bit tick (2,060 stored as 12) matches at tick 12
+       of the next fire cycle, during the preload.
+     - high
+     - An armed bit: only a write-back of a valid edge arms a channel, and
+       the trigger and a match disarm it.
+     - bench run fire_end: next ticks 2,060, 2,088 and 2,150 against L = 1,000, no early switch in the next fire cycle
+   * - R13
+     - After ``rst_core_n``, ``pd_ready`` stays high for two clk_data edges,
+       and a dropped completion toggle can be taken as an acknowledge.
+     - high
+     - Each reset first closes the ports and holds the other domains'
+       crossing halves clear, and asserts its own domain's reset only after
+       their acknowledge.
+     - bench runs resets and reset_min: port-closing monitors on every reset, alone and together, at minimum length
+   * - R14
+     - An SRAM access admitted in the trigger's cycle meets the preload at
+       port 0.
+     - high
+     - Acceptance is decided at the port-0 multiplexer in the cycle of use,
+       and a displaced access is refused.
+     - bench run fire_end: SRAM writes and reads started 0 to 19 cycles before a trigger, performed exactly when REFUSED stays clear
+   * - R15
+     - 2,040 + 2,047 + 15 + 16 = 4,118 wraps in 13 bits to a dwell fault.
+     - high
+     - The sum and its compares are 14 bits signed, and the model uses
+       unbounded integers.
+     - bench run steps: 2,040 + 2,047 + 15 + 16 gives done with no fault
