@@ -31,7 +31,7 @@
     "files": ["tb/register_port_monitor.sv", "tb/stream_monitor.sv", "tb/carport_seq_tb.sv"],
     "inc": [],
     "data": ["tb/vectors"],
-    "seconds": 24,
+    "seconds": 28,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -41,7 +41,8 @@
       "+test=frames",
       "+test=reg_reset",
       "+test=resets +seed=1",
-      "+test=reset_min +seed=2"
+      "+test=reset_min +seed=2",
+      "+test=sweep"
     ]
   },
   "spec": "doc/plan.rst",

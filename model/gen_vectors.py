@@ -41,6 +41,7 @@ OP_TRIGGER_LEVEL = 0x12
 OP_LAST_READ     = 0x13
 OP_PINS          = 0x14
 OP_NOTE          = 0x16
+OP_START_HELD    = 0x17
 
 # fire modes and flags
 ACCEPT, EITHER, IGNORE = 0, 1, 2
@@ -91,7 +92,7 @@ class Program:
     # output
     def emit(self, *words, comment=None, data=False):
         code = None if data else words[0] >> 24
-        if code in (OP_WRITE, OP_READ, OP_READ_EITHER, OP_START_WRITE, OP_START_READ):
+        if code in (OP_WRITE, OP_READ, OP_READ_EITHER, OP_START_WRITE, OP_START_READ, OP_START_HELD):
             self.time_ns += 500
         elif code in (OP_CHECK_WRITE, OP_CHECK_READ):
             self.time_ns += 1500
@@ -236,6 +237,10 @@ class Program:
 
     def start_read(self, addr):
         self.emit(self.op(OP_START_READ), addr)
+
+    def start_held(self, addr):
+        """A read whose reg_req stays high through the next register reset."""
+        self.emit(self.op(OP_START_HELD), addr)
 
     def register_wait(self):
         self.emit(self.op(OP_REGISTER_WAIT))
@@ -464,14 +469,16 @@ def run_workload():
     program.check_status()
     levels = random_levels(rng)
 
-    # even banks burst on a shared grid, odd banks step on their own
+    # Even banks burst on a shared grid, odd banks step on their own. The even banks'
+    # classes come from a generator of their own, so the odd banks keep their draws.
     image = empty_image()
+    even_rng = random.Random("workload:even classes")
     for channel in range(CHANNELS):
         bank = channel // 32
         if bank % 2 == 0:
             grid = sorted(random.Random(bank).sample(range(0, 420), 13))
             ticks = [40] + [80 + 40 * index + 2 * grid[index] for index in range(13)] + [2046]
-            classes = [CLASS_NONE] * 15
+            classes = [even_rng.choice((CLASS_NONE, CLASS_RISE, CLASS_FALL, CLASS_OTHER)) for _ in range(15)]
         else:
             first = 40 + rng.randrange(0, 40)
             spare = 2046 - 40 - 14 * 40 - rng.randrange(0, 120)
@@ -490,8 +497,11 @@ def run_workload():
                 break
         masks = [1 | (1 << levels[channel]) | rng.randrange(16) for _ in range(15)]
         room = ticks[0] - vernier(rise, fall, classes[0])
-        place(image, channel, ticks, rails, masks, classes, rise, fall, rng.randrange(0, room),
-              last_bit=rng.random() < 0.5)
+        if bank % 2 == 0:
+            phase = min(rng.randrange(0, ticks[0]), room - 1)
+        else:
+            phase = rng.randrange(0, room)
+        place(image, channel, ticks, rails, masks, classes, rise, fall, phase, last_bit=rng.random() < 0.5)
     program.note("program every SRAM word")
     program.load(image, every=True)
     program.read(sram_addr(0, 0))
@@ -825,9 +835,11 @@ def run_frames():
     program = Program("frames")
     rng = program.rng
     program.first_reset(LONG_RESET)
+    # grey waveforms, each followed by a word that must never be read
     image = empty_image()
     for channel in range(CHANNELS):
         grey_channel(image, rng, channel)
+        image[channel // 32][word_index(channel, 4)] = step_word(7, 45, 0xF, CLASS_NONE, 1, bad=True)
     program.load(image)
     program.set_length(200)
 
@@ -947,6 +959,19 @@ def run_reg_reset():
             program.read_either(sram_addr(bank, word), *targets[word])
         else:
             program.read(sram_addr(bank, word))
+
+    # a request still high when the port opens is performed again, with fresh read data
+    program.note("read held high through a register reset")
+    kept = [word for word in range(model.WORDS) if word not in targets]
+    sources = [ADDR_ID, ADDR_LENGTH, sram_addr(bank, kept[7]), sram_addr(bank, kept[300])]
+    for index, cycle in enumerate((0, 2, 5, 9, 14, 18, 24, 30, 38, 50, 70)):
+        addr = sources[index % len(sources)]
+        program.start_held(addr)
+        program.reset(REG, ANCHOR_REQUEST, cycle, rng.randrange(0, 12500),
+                      lengths={REG: MIN_PS[REG] + rng.randrange(0, 200_000)})
+        program.register_wait()
+        program.last_read(program.value_of(addr)[0])
+    program.read(ADDR_ID)
     return program
 
 
@@ -1016,6 +1041,16 @@ def run_resets(seed):
         program.frame(next_frame())
         program.fire()
         program.finish_cycle()
+
+    # the core logic leaves reset within three clk_core edges of the pin
+    program.note("trigger in the first cycles after a core reset")
+    for cycles in (6, 9):
+        program.reset(CORE, lengths={CORE: MIN_PS[CORE] + rng.randrange(0, 100_000)})
+        program.wait_core(cycles)
+        program.fire()
+        program.wait_after_trigger(60)
+        program.check_status(state=1)
+        program.finish_cycle()
     return program
 
 
@@ -1075,9 +1110,75 @@ def run_reset_min(seed):
     return program
 
 
+def run_sweep():
+    program = Program("sweep")
+    rng = program.rng
+    program.first_reset(LONG_RESET)
+
+    # Step 1 makes a visible edge. Step 2 finishes the channel by range, but the 11-bit
+    # remainder of its next tick falls 8 to 30 ticks after step 1, where a channel left
+    # armed would match. Only a vernier pair can stretch a dwell that far.
+    pairs = [(CLASS_FALL, CLASS_RISE), (CLASS_RISE, CLASS_FALL), (CLASS_NONE, CLASS_RISE), (CLASS_NONE, CLASS_FALL),
+             (CLASS_RISE, CLASS_NONE), (CLASS_FALL, CLASS_NONE), (CLASS_OTHER, CLASS_FALL), (CLASS_RISE, CLASS_OTHER)]
+    image = empty_image()
+    pattern = {}
+    early = {}
+    late = {}
+    for channel in range(CHANNELS):
+        bank, slot = divmod(channel, 32)
+        pending, following = pairs[(channel + bank) % len(pairs)]
+        while True:
+            rise, fall = rng.randrange(-16, 16), rng.randrange(-16, 16)
+            spread = vernier(rise, fall, following) - vernier(rise, fall, pending)
+            if spread >= 12:
+                break
+        first = 50 + 3 * slot + bank % 3
+        gap = rng.randrange(8, min(spread, 31))
+        phase = rng.randrange(0, 31)
+        rails = rng.sample(range(1, 8), 3)
+        base = word_index(channel, 0)
+        image[bank][base] = trim_word(rise, fall, phase, 1)
+        pattern[channel] = step_word(rails[0], first - vernier(rise, fall, pending) - phase, 0xF, pending)
+        image[bank][base + 1] = pattern[channel]
+        image[bank][base + 2] = step_word(rails[1], 2048 + gap - spread, 0xF, following, 1)
+        early[channel] = step_word(rails[2], 46 - vernier(rise, fall, pending) - phase, 0xF, pending)
+        late[channel] = step_word(rails[1], 190 - vernier(rise, fall, pending) - phase, 0xF, pending, 1)
+
+    # The last channel to finish would end the fire cycle early, before its own remainder.
+    # One channel therefore keeps the cycle running with a last edge at tick 190, and a
+    # second cycle swaps that role to another channel.
+    keeper, spare = CHANNELS - 1, CHANNELS - 2
+    image[keeper // 32][word_index(keeper, 1)] = late[keeper]
+    program.load(image)
+
+    program.note("next tick beyond the length, remainder later in the cycle")
+    program.set_length(200)
+    program.fire()
+    program.finish_cycle()
+    program.write(sram_addr(keeper // 32, word_index(keeper, 1)), pattern[keeper])
+    program.write(sram_addr(spare // 32, word_index(spare, 1)), late[spare])
+    program.fire()
+    program.finish_cycle()
+
+    # Every other channel is done by range at its preload, so the fire cycle ends early
+    # only once the channel under test has made its edge at tick 46.
+    program.note("each channel the last one running")
+    program.set_length(50)
+    for channel in range(CHANNELS):
+        bank = channel // 32
+        step_at = word_index(channel, 1)
+        kept = program.memory[bank][step_at]
+        program.write(sram_addr(bank, step_at), early[channel])
+        program.fire()
+        program.wait_end()
+        program.write(sram_addr(bank, step_at), kept)
+    program.check_status()
+    return program
+
+
 def build_all():
     programs = [run_workload(), run_steps(), run_faults(), run_fire_end(), run_frames(), run_reg_reset(),
-                run_resets(1), run_reset_min(2)]
+                run_resets(1), run_reset_min(2), run_sweep()]
     return {program.name: program.text() for program in programs}
 
 

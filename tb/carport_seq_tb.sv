@@ -48,6 +48,7 @@ module carport_seq_tb;
   localparam logic [7:0] OP_LAST_READ     = 8'h13;
   localparam logic [7:0] OP_PINS          = 8'h14;
   localparam logic [7:0] OP_NOTE          = 8'h16;
+  localparam logic [7:0] OP_START_HELD    = 8'h17;
 
   // fire modes and flags
   localparam int ACCEPT      = 0;
@@ -388,7 +389,7 @@ module carport_seq_tb;
   // Register port requester
   // ===========================================================================
 
-  typedef enum {REQUEST_IDLE, REQUEST_ACK, REQUEST_LOW} request_state_t;
+  typedef enum {REQUEST_IDLE, REQUEST_ACK, REQUEST_HELD, REQUEST_LOW} request_state_t;
 
   // Requests wait in a queue, so that a write costs the interpreter no turn and the
   // next request rises in the cycle in which reg_ack is seen low.
@@ -397,6 +398,7 @@ module carport_seq_tb;
   logic [15:0]    queue_addr [$];
   logic [31:0]    queue_data [$];
   int             queue_ticket [$];
+  bit             queue_held [$];
   int             queued_requests   = 0;
   int             issued            = 0;
   int             finished          = 0;
@@ -405,6 +407,8 @@ module carport_seq_tb;
   int             background_ticket = 0;
   logic [31:0]    answer            = '0;
   bit             answer_dropped    = 1'b0;
+  bit             holding           = 1'b0;
+  bit             held_reset        = 1'b0;
   bit             must_be_new [int];
   int             latest_write [int];
 
@@ -414,6 +418,8 @@ module carport_seq_tb;
     reg_addr = queue_addr.pop_front();
     reg_wdata = queue_data.pop_front();
     raised_ticket = queue_ticket.pop_front();
+    holding = queue_held.pop_front();
+    held_reset = 1'b0;
     queued_requests--;
     answer_dropped = 1'b0;
     request_state = REQUEST_ACK;
@@ -422,19 +428,26 @@ module carport_seq_tb;
   always @(negedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
 
-      // the requester shares rst_reg_n, so its transfer and queue are given up
-      if (request_state == REQUEST_ACK)
-        answer_dropped = 1'b1;
-      if (request_state != REQUEST_IDLE)
-        finished++;
+      // A held request stays high through the reset and must be performed again once the
+      // port opens. Otherwise the requester shares rst_reg_n and gives up its transfer.
+      if (holding && request_state != REQUEST_IDLE) begin
+        held_reset = 1'b1;
+        request_state = REQUEST_ACK;
+      end else begin
+        if (request_state == REQUEST_ACK)
+          answer_dropped = 1'b1;
+        if (request_state != REQUEST_IDLE)
+          finished++;
+        reg_req = 1'b0;
+        request_state = REQUEST_IDLE;
+      end
       finished += queued_requests;
       queued_requests = 0;
       queue_write.delete();
       queue_addr.delete();
       queue_data.delete();
       queue_ticket.delete();
-      reg_req = 1'b0;
-      request_state = REQUEST_IDLE;
+      queue_held.delete();
     end else begin
       case (request_state)
         REQUEST_IDLE:
@@ -447,9 +460,16 @@ module carport_seq_tb;
               must_be_new[int'(reg_addr)] = 1'b1;
             if (reg_write && reg_rdata != 0)
               fail($sformatf("a write to %04x returned reg_rdata %08x", reg_addr, reg_rdata));
-            reg_req = 1'b0;
-            request_state = REQUEST_LOW;
+            if (holding && !held_reset)
+              request_state = REQUEST_HELD;
+            else begin
+              reg_req = 1'b0;
+              holding = 1'b0;
+              request_state = REQUEST_LOW;
+            end
           end
+        REQUEST_HELD:
+          ;
         REQUEST_LOW:
           if (!reg_ack) begin
             finished++;
@@ -468,7 +488,8 @@ module carport_seq_tb;
     reg_wdata = $urandom;
   end
 
-  function automatic int register_post(bit write, logic [15:0] addr, logic [31:0] data);
+  function automatic int register_post(bit write, logic [15:0] addr, logic [31:0] data, bit held = 1'b0);
+    queue_held.push_back(held);
     queue_write.push_back(write);
     queue_addr.push_back(addr);
     queue_data.push_back(data);
@@ -860,6 +881,10 @@ module carport_seq_tb;
         OP_START_READ: begin
           addr = next_word();
           background_ticket = register_post(1'b0, addr[15:0], '0);
+        end
+        OP_START_HELD: begin
+          addr = next_word();
+          background_ticket = register_post(1'b0, addr[15:0], '0, 1'b1);
         end
         OP_REGISTER_WAIT:
           wait (finished == issued);
