@@ -103,7 +103,7 @@ test or run that covers it.
      - high
      - An armed bit: only a write-back of a valid edge arms a channel, and
        the trigger and a match disarm it.
-     - bench run fire_end: next ticks 2,060, 2,088 and 2,150 against L = 1,000, no early switch in the next fire cycle
+     - bench runs fire_end and sweep: next ticks beyond L whose 11-bit remainder falls later in the same or in the next fire cycle, on every channel, with no extra edge
    * - R13
      - After ``rst_core_n``, ``pd_ready`` stays high for two clk_data edges,
        and a dropped completion toggle can be taken as an acknowledge.

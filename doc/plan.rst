@@ -588,3 +588,36 @@ cycles of 2,047 ticks at the minimum trigger period with 15 steps on every
 channel. It prints ``FIGURE edges_per_fire N``, the count of rail edges that
 arrive at their programmed tick in one fire cycle, against a goal of at least
 3,840.
+
+The runs are given in the following table. Each checks ``rail_sel``, the
+fault pins, ``pd_ready`` and the register handshake in every cycle where this
+specification fixes them.
+
+==================  =========================================================
+Run                 Content
+==================  =========================================================
+workload            every SRAM word written, one frame, two fire cycles at
+                    L = 2,047 with the second trigger at E+L+8
+steps               grey masks, full-bank burst at the minimum dwell,
+                    extreme verniers, short and 15-step waveforms, tick range
+faults              register map, parity and dwell faults, CLEAR, OVERRUN,
+                    REFUSED
+fire_end            end of the fire cycle against triggers and SRAM accesses,
+                    early end, beyond-length ticks
+frames              frame errors, incomplete frames, resets in mid-frame
+reg_reset           rst_reg_n in each core cycle of a register transfer,
+                    bank read back
+resets              each reset alone in mid-traffic, first accesses after it
+reset_min           resets at minimum length, alone and together, in each
+                    cycle of a transfer
+sweep               every channel the last one running, every channel's
+                    beyond-length remainder inside the fire cycle
+==================  =========================================================
+
+The mutant analysis of the sign-off catches 27 of 30 mutants and 20 of 20 in
+control logic. The three survivors cannot be reached within this
+specification: a lost reset of the fire control's drain flag (it clears
+itself on the first clock edge inside the reset), a first stage of the
+register-reset synchronizer stuck at 1 (the port then opens one clk_reg cycle
+earlier, still inside the 10-cycle bound), and a lost reset of one channel's
+done flag (the next trigger clears it, and done is not read before tick 40).
