@@ -1,0 +1,149 @@
+#------------------------------------------------------------------------------
+# flow.mk    Make rules for synthesis, floorplan, placement, global route
+#------------------------------------------------------------------------------
+
+FLOW_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD          ?= $(FLOW_ROOT)/build
+FLOW_BUILD     ?= $(BUILD)/flow
+FLOW_THREADS   ?= 8
+OPENROAD       ?= openroad
+PYTHON_EXE     ?= python3
+
+RTL_FILES      ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
+SDC            := $(FLOW_ROOT)/constraints/carport_seq.sdc
+STAGE_SCRIPTS  := $(FLOW_ROOT)/flow/setup.tcl
+
+SRAM           := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR       := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LEF       := $(FLOW_BUILD)/kit/$(SRAM).lef
+SRAM_LIB       := $(FLOW_BUILD)/kit/$(SRAM)_TT_1p8V_25C.lib
+CELL_LIB_DIR   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
+export SLOW_RC_RULES  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export FAST_RC_RULES  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+export FLOW_THREADS
+export FLOW_BUILD
+export SDC_FILE = $(SDC)
+
+SYNTH_DB      := $(FLOW_BUILD)/1_synth.odb
+FLOORPLAN_DB  := $(FLOW_BUILD)/2_6_scan.odb
+PLACED_DB     := $(FLOW_BUILD)/3_4_detail_place.odb
+GROUTE_DB     := $(FLOW_BUILD)/5_1_global_route.odb
+
+.PHONY: synth floorplan place groute flow-clean FORCE
+
+synth:     $(SYNTH_DB)
+floorplan: $(FLOORPLAN_DB)
+place:     $(PLACED_DB)
+groute:    $(GROUTE_DB)
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.hash $(FLOW_BUILD)/orfs $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+
+#------------------------------------------------------------------------------
+# Content hashes
+#------------------------------------------------------------------------------
+
+# A stage reruns when the content of an input changes, not its date. The hash
+# file is rewritten only when the digest differs, and the stage depends on it.
+define content_hash
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@echo "$(2)" | sha256sum >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+#------------------------------------------------------------------------------
+# Kit copies
+#------------------------------------------------------------------------------
+
+# The SRAM LEF states no antenna gate area, so nets into it would escape the
+# antenna repair. Each input pin gets one in a run-time copy.
+$(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM).lef
+	@mkdir -p $(dir $@)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# The 0.04 ns slew limit on address and mask pins stops repair_design at the
+# slow corner. The SDC sets the limit that binds them instead.
+$(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(dir $@)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+#------------------------------------------------------------------------------
+# Synthesis
+#------------------------------------------------------------------------------
+
+ORFS_WORK    := $(FLOW_BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/carport_seq/base
+ORFS_MAKE     = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+                CARPORT_RTL_FILES="$(RTL_FILES)" CARPORT_SDC_FILE=$(SDC) \
+                CARPORT_SRAM_LEF=$(SRAM_LEF) CARPORT_SRAM_LIB=$(SRAM_LIB) \
+                CARPORT_THREADS=$(FLOW_THREADS)
+
+# The netlist does not depend on the SDC, whose period ABC takes from config.mk.
+$(FLOW_BUILD)/1_synth.hash: $(RTL_FILES) $(SRAM_LEF) $(SRAM_LIB) $(FLOW_ROOT)/flow/config.mk FORCE
+	$(call content_hash,$(RTL_FILES) $(SRAM_LEF) $(SRAM_LIB) $(FLOW_ROOT)/flow/config.mk,$(RTL_FILES))
+
+$(FLOW_BUILD)/1_synth.odb: $(FLOW_BUILD)/1_synth.hash
+	@test -n "$(RTL_FILES)" || { echo "flow: no RTL in $(FLOW_ROOT)/rtl"; exit 1; }
+	$(ORFS_MAKE) clean_synth
+	$(ORFS_MAKE) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+#------------------------------------------------------------------------------
+# OpenROAD stages
+#------------------------------------------------------------------------------
+
+# stage NAME, INPUT_DB, SCRIPT: run flow/SCRIPT.tcl on INPUT_DB, write NAME.odb
+define stage
+$(FLOW_BUILD)/$(1).hash: $(FLOW_BUILD)/$(2).odb $(FLOW_ROOT)/flow/$(3).tcl $(STAGE_SCRIPTS) $(SDC) FORCE
+	$$(call content_hash,$(FLOW_BUILD)/$(2).odb $(FLOW_ROOT)/flow/$(3).tcl $(STAGE_SCRIPTS) $(SDC) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(FLOW_THREADS))
+
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).hash
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	cd $(FLOW_ROOT) && STAGE_INPUT=$(FLOW_BUILD)/$(2).odb STAGE_OUTPUT=$$@ STAGE_NAME=$(1) \
+	  /usr/bin/time -v -o $(FLOW_BUILD)/logs/$(1).time \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/$(3).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
+	@grep -E "Elapsed|Maximum resident" $(FLOW_BUILD)/logs/$(1).time
+endef
+
+$(eval $(call stage,2_1_floorplan,1_synth,floorplan))
+$(eval $(call stage,2_2_macros,2_1_floorplan,macros))
+$(eval $(call stage,2_3_pins,2_2_macros,pins))
+$(eval $(call stage,2_4_taps,2_3_pins,taps))
+$(eval $(call stage,2_5_pdn,2_4_taps,pdn))
+$(eval $(call stage,2_6_scan,2_5_pdn,scan))
+$(eval $(call stage,3_1_global_place,2_6_scan,global_place))
+$(eval $(call stage,3_2_scan_chains,3_1_global_place,scan_chains))
+$(eval $(call stage,3_3_repair,3_2_scan_chains,repair))
+$(eval $(call stage,3_4_detail_place,3_3_repair,detail_place))
+$(eval $(call stage,5_1_global_route,3_4_detail_place,global_route))
+
+#------------------------------------------------------------------------------
+# Floorplan check
+#------------------------------------------------------------------------------
+
+CHECK_PLACED_DB ?= $(PLACED_DB)
+CHECK_FLOORPLAN  = cd $(FLOW_ROOT) && $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-bad
+
+check-floorplan: $(FLOW_BUILD)/2_4_taps.odb $(CHECK_PLACED_DB)
+	CHECK_DB=$(FLOW_BUILD)/2_4_taps.odb CHECK_STAGE=floorplan $(CHECK_FLOORPLAN)
+	CHECK_DB=$(CHECK_PLACED_DB) CHECK_STAGE=placed $(CHECK_FLOORPLAN)
+
+# The check must report both faults of the bad case and exit 1, not 2.
+check-floorplan-bad: $(PLACED_DB)
+	@mkdir -p $(FLOW_BUILD)/cases
+	cd $(FLOW_ROOT) && CASE_INPUT=$< CASE_OUTPUT=$(FLOW_BUILD)/cases/keepout_cell.odb \
+	  $(OPENROAD) -exit -no_init tests/cases/floorplan_keepout_cell.tcl
+	CHECK_DB=$(FLOW_BUILD)/cases/keepout_cell.odb CHECK_STAGE=placed $(CHECK_FLOORPLAN) \
+	  > $(FLOW_BUILD)/cases/keepout_cell.log 2>&1; test $$? -eq 1
+	grep "FAIL  keep-out holds 1 cells" $(FLOW_BUILD)/cases/keepout_cell.log
+	grep "FAIL  rail_sel out of channel order" $(FLOW_BUILD)/cases/keepout_cell.log
+	@echo "check-floorplan-bad: the bad case failed as expected"
