@@ -7,7 +7,6 @@ BUILD          ?= $(FLOW_ROOT)/build
 FLOW_BUILD     ?= $(BUILD)/flow
 FLOW_THREADS   ?= 8
 OPENROAD       ?= openroad
-PYTHON_EXE     ?= python3
 
 RTL_FILES      ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 SDC            := $(FLOW_ROOT)/constraints/carport_seq.sdc
@@ -108,7 +107,7 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).hash
 	cd $(FLOW_ROOT) && STAGE_INPUT=$(FLOW_BUILD)/$(2).odb STAGE_OUTPUT=$$@ STAGE_NAME=$(1) \
 	  /usr/bin/time -v -o $(FLOW_BUILD)/logs/$(1).time \
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/$(3).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
+	  || { tail -20 $(FLOW_BUILD)/logs/$(1).log; rm -f $$@; exit 1; }
 	@grep -E "Elapsed|Maximum resident" $(FLOW_BUILD)/logs/$(1).time
 endef
 
@@ -129,7 +128,7 @@ $(eval $(call stage,5_1_global_route,3_4_detail_place,global_route))
 #------------------------------------------------------------------------------
 
 CHECK_PLACED_DB ?= $(PLACED_DB)
-CHECK_FLOORPLAN  = cd $(FLOW_ROOT) && $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+CHECK_FLOORPLAN  = $(OPENROAD) -exit -no_init $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan check-floorplan-bad
 
