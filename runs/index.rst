@@ -1,0 +1,64 @@
+.. ============================================================================
+.. index.rst : table of the flow runs
+.. ============================================================================
+
+=================
+Carport-SEQ runs
+=================
+
+1. Table
+========
+
+Every run that decided something is listed in the following table. Timing is
+at ss_100C_1v60 with 5% derates, 10% on the SRAMs, scan flops and the setup
+uncertainty in, from the flow's own sessions (ideal clocks before the tree).
+Hold is read at ff_n40C_1v95 in the same sessions. Area is standard cells and
+macros as openroad reports it (design area and utilization over the core).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS core / data / reg (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - P1 first synthesis
+     - d6721e6
+     - 1_synth
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 59,197 instances, 0.469 mm2 of cells
+   * - P2 first placement
+     - d6721e6
+     - 3_4_detail_place
+     - +0.821 / +0.069 / +0.078
+     - 0
+     - -70.7 (flow-only scan_en exception, see record)
+     - n/a
+     - n/a
+     - 2.98 mm2, 45%
+   * - P3 first global route
+     - d6721e6
+     - 5_1_global_route
+     - -2.304 / -0.009 / -0.011
+     - -23.3
+     - +0.059 (core, data)
+     - 5,006
+     - not run
+     - 2.98 mm2, 45%
+
+2. Records
+==========
+
+Each decisive run has a short record beside this table:
+
+- P1: p1_first_synthesis.rst
+- P2 and P3: p2_first_placement.rst
