@@ -465,8 +465,9 @@ With W = 1.6 H, the area left outside the keep-out is
 The eight SRAMs take 8 x 683.1 x 416.54 = 2.276 mm2, and the plan's 37,000
 cells about 0.42 mm2, so A must be 2.70 / 0.45 = 6.0 mm2. That gives a core
 of about 3,180 by 1,990 um. The outline is computed by the floorplan script
-from the synthesized cell area, so these figures move with the netlist
-(section 9.5 gives the built one).
+from the synthesized cell area, so these figures move with the netlist. The
+first synthesis (0.469 mm2 of cells) gave a core of 3,246.22 by 2,029.12 um
+and a die of 3,266.46 by 2,050.88 um.
 
 9.2 Bands
 ---------
@@ -488,18 +489,19 @@ control band       rest     fire control, register port, print receiver,
 =================  =======  ================================================
 
 Column c holds the SRAMs of banks 2c and 2c+1 above their channels. Both SRAM
-rows lie below the keep-out: the top of the upper row is at about 1,350 um,
-and the keep-out starts at about 1,480 um.
+rows lie below the keep-out: the top of the upper row is at 1,346 um, and
+the keep-out starts at 1,520 um.
 
 9.3 Track budget of the gaps
 ----------------------------
 
 The SRAMs block met1 to met4, so north-south wires run in the gaps between
-columns and at the core's edges. Four columns of 683.1 um leave about 450 um
-of the 3,180 um core. The vertical layers are met2 (0.46 um pitch) and met4
-(0.92 um pitch, less the power straps), about 3.2 tracks per um together, or
-about 1,450 tracks. At the global router's usable share of about 80% on these
-layers, about 1,180 tracks remain.
+the columns. The built floorplan places the columns flush with the west and
+east core edges, which leaves three gaps of 171.1 um (513 um in all) of the
+3,246 um core. The vertical layers are met2 (0.46 um pitch, 1,115 tracks in
+the gaps) and met4 (0.92 um pitch, 558 tracks, less the power straps). The
+global router's resource analysis derates met2 by 38% and met4 by 15% for
+pins, blockages and straps, which leaves about 1,160 tracks.
 
 The plan keeps the pick, the 32:1 multiplexers and the write-back in the
 channel band, so only the following wires cross the lower row for each bank:
