@@ -170,8 +170,8 @@ set_input_delay {*}$reg  -min 0.0     $test_inputs -add_delay
 if {$mode eq "flow"} {
     # Scan enable settles over four functional cycles
     set_multicycle_path 4 -setup -from [get_ports scan_en]
-    # Hold stays at the launch edge
-    set_multicycle_path 3 -hold -from [get_ports scan_en]
+    # Hold stays at the launch edge, counted in periods of the capturing clock
+    set_multicycle_path 3 -hold -end -from [get_ports scan_en]
 }
 
 #------------------------------------------------------------------------------
