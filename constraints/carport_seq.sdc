@@ -166,7 +166,9 @@ set_input_delay {*}$reg  -min 0.0     $test_inputs -add_delay
 
 # The flow's own sessions time scan_en against the functional clocks, and
 # against every pairing of its three input clocks with the registers'. It
-# only changes between tester cycles of 50 ns, four clk_core periods.
+# only changes between tester cycles of 50 ns, four clk_core periods. The
+# sign-off modes never read this block: func holds scan_en at 0, and shift
+# times its net against the 50 ns tester clocks.
 if {$mode eq "flow"} {
     # Scan enable settles over four functional cycles
     set_multicycle_path 4 -setup -from [get_ports scan_en]

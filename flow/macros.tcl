@@ -114,28 +114,6 @@ foreach row_y [list $lower_y $upper_y] {
 }
 
 #------------------------------------------------------------------------------
-# Control band
-#------------------------------------------------------------------------------
-
-# The register port reads the capture registers of every bank. Left free,
-# the placer pulls it into the access channel, which then has no room left
-# for the SRAM port wires, so it is held in the control band above the upper
-# row and west of the keep-out.
-set band_y [expr {round(($upper_top + 10.0) * $dbu)}]
-set region [odb::dbRegion_create $block control_band]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [$core xMin] $band_y [$keepout xMin] [$core yMax]
-set group [odb::dbGroup_create $region register_port]
-set members 0
-foreach inst [$block getInsts] {
-    if {[string match {u_reg_port/*} [$inst getName]]} {
-        $group addInst $inst
-        incr members
-    }
-}
-puts "macros: $members register port cells held in the control band"
-
-#------------------------------------------------------------------------------
 # Save
 #------------------------------------------------------------------------------
 

@@ -54,6 +54,15 @@ macros as openroad reports it (design area and utilization over the core).
      - 5,006
      - not run
      - 2.98 mm2, 45%
+   * - P4 register port fenced
+     - bfbab3e
+     - 5_1_global_route
+     - placed +0.358 / +1.145 / +0.751; at global route -2.551 / -0.455 / -0.852
+     - placed 0; at global route -22.2
+     - +0.166 / +0.197 / +0.194
+     - 32,520 (worse, change taken back)
+     - not run
+     - 45%
 
 2. Records
 ==========
@@ -62,3 +71,4 @@ Each decisive run has a short record beside this table:
 
 - P1: p1_first_synthesis.rst
 - P2 and P3: p2_first_placement.rst
+- P4: p4_control_band.rst

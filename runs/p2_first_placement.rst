@@ -74,5 +74,5 @@ access channel, so the channel had no room left for the SRAM port wires. Setup a
 detoured around the crowded channel. A second global router (CUGR), tried on
 the same database, was worse (63,355 wire overflows) and was dropped.
 
-The fix, in the next run, holds the register port in the control band above
-the upper SRAM row and west of the keep-out.
+The next run (P4) held the register port in the control band above the upper
+SRAM row. That made the overflow worse, and the change was taken back.
