@@ -7,12 +7,13 @@ source [file join [file dirname [info script]] setup.tcl]
 # Signals and clocks stay on met1 to met4. Met5 carries power only.
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# Reserve room on met1 for cell pins and rails, and some on met2 for pin
-# access. The placer never reads these, since they are set only here.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+# Light reserves only. Every north-south wire must detour through the
+# column gaps, and heavier reserves left the access channel too narrow for
+# those detours, so the router crossed the SRAMs instead.
+set_global_routing_layer_adjustment met1 0.10
+set_global_routing_layer_adjustment met2 0.10
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 

@@ -63,6 +63,15 @@ macros as openroad reports it (design area and utilization over the core).
      - 32,520 (worse, change taken back)
      - not run
      - 45%
+   * - P5 light router reserves
+     - this record's commit
+     - 5_1_global_route
+     - placed +0.821 / +0.069 / +0.078; at global route -0.981 / +0.285 / +0.294
+     - placed 0; at global route -3.44
+     - +0.166 / +0.059 / +0.200
+     - 124 (open)
+     - not run
+     - 45% at floorplan, about 47.9% placed
 
 2. Records
 ==========
@@ -72,3 +81,4 @@ Each decisive run has a short record beside this table:
 - P1: p1_first_synthesis.rst
 - P2 and P3: p2_first_placement.rst
 - P4: p4_control_band.rst
+- P5: p5_router_reserves.rst

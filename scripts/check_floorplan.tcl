@@ -138,8 +138,13 @@ proc check_keepout {} {
             set wbox [$wire getBBox]
             if {$wbox ne "NULL" && [overlaps $wbox $x1 $y1 $x2 $y2]} { incr wires }
         }
+        # A guide is a whole gcell, so one on the edge may reach in by part of
+        # a gcell. Only a guide wholly inside means a route through.
         foreach guide [$net getGuides] {
-            if {[overlaps [$guide getBox] $x1 $y1 $x2 $y2]} { incr guides }
+            set gbox [$guide getBox]
+            if {[$gbox xMin] >= $x1 && [$gbox yMin] >= $y1 && [$gbox xMax] <= $x2 && [$gbox yMax] <= $y2} {
+                incr guides
+            }
         }
     }
     foreach {count what} [list $shapes "supply shapes" $wires "signal wires" $guides "route guides"] {
@@ -280,6 +285,7 @@ proc check_layers {} {
         if {$high ni {li1 met1 met2 met3 met4}} { fail "$kind nets route up to $high" } else { pass "$kind nets route up to $high" }
     }
 
+    set top [[[ord::get_db_tech] findLayer met4] getRoutingLevel]
     set above 0
     set guided 0
     foreach net [[ord::get_db_block] getNets] {
@@ -288,7 +294,7 @@ proc check_layers {} {
         }
         foreach guide [$net getGuides] {
             incr guided
-            if {[[$guide getLayer] getRoutingLevel] > 4} { incr above }
+            if {[[$guide getLayer] getRoutingLevel] > $top} { incr above }
         }
     }
     if {$above} {

@@ -33,6 +33,10 @@ name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef   = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
+[[timing.macro_pin]]
+name   = ["g_bank*/u_memory/u_sram/u_macro/addr0*", "g_bank*/u_memory/u_sram/u_macro/addr1*", "g_bank*/u_memory/u_sram/u_macro/wmask0*"]
+reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, the edge of its own tables, which no kit cell meets at ss_100C_1v60; these pins are held to the SDC's 0.75 ns design limit"
+
 #------------------------------------------------------------------------------
 # Scan
 #------------------------------------------------------------------------------
@@ -41,7 +45,7 @@ model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the flow replaces flops and stitches the 16 chains after synthesis; functional mode holds scan_en and scan_mode at 0"
+reason = "the flow replaces flops after the floorplan and stitches the 16 chains after global placement; functional mode holds scan_en and scan_mode at 0"
 
 #------------------------------------------------------------------------------
 # Crossings
