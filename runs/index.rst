@@ -64,7 +64,7 @@ macros as openroad reports it (design area and utilization over the core).
      - not run
      - 45%
    * - P5 light router reserves
-     - this record's commit
+     - 0c82a12
      - 5_1_global_route
      - placed +0.821 / +0.069 / +0.078; at global route -0.981 / +0.285 / +0.294
      - placed 0; at global route -3.44

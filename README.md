@@ -19,7 +19,7 @@ the fuse keep-out in the north-east corner.
 The block is **not signed off**. It has been taken through placement and
 global route. Placed setup is met at the slow corner in every clock, but the
 global route still leaves 124 overflows at the north face of the upper SRAM
-row (run P5, down from 5,006 in P3). Clock trees, detailed routing, GDS and the whole sign-off run are the
+row (run P5, commit 0c82a12, down from 5,006 in P3). Clock trees, detailed routing, GDS and the whole sign-off run are the
 next milestone. What is closed and what is open is given below.
 
 | Target | Limit | Measured | Run, commit |
@@ -33,7 +33,7 @@ next milestone. What is closed and what is open is given below.
 | Placed WNS clk_core (slow) | at least -0.625 ns | +0.821 ns | runs P2, d6721e6 |
 | Placed WNS clk_data (slow) | at least -0.80 ns | +0.069 ns | runs P2, d6721e6 |
 | Placed WNS clk_reg (slow) | at least -2.0 ns | +0.078 ns | runs P2, d6721e6 |
-| Global-route overflow | 0 | 124 (open) | runs P5 |
+| Global-route overflow | 0 | 124 (open) | runs P5, 0c82a12 |
 | Setup, hold, DRC, LVS, IR drop at sign-off | signoff | not run yet | |
 
 Placed timing is from the flow's own sessions with ideal clocks, 5% derates
