@@ -54,10 +54,12 @@ lset column_x end [expr {$core_urx - $sram_width}]
 # Rows
 #------------------------------------------------------------------------------
 
-# An SRAM top edge 0.8 um above a multiple of 6.9 um routed cleanly before,
-# so each row's top edge is moved to the nearest such height.
+# The global router takes every vertical track of the gcell row that holds
+# an SRAM's top edge, so logic placed above that edge could not leave it.
+# Each row's top edge is set 0.2 um below a gcell boundary (6.9 um), which
+# leaves the gcell row above it whole for the pins and their logic.
 proc row_top {top} {
-    return [expr {round(($top - 0.8) / 6.9) * 6.9 + 0.8}]
+    return [expr {round(($top + 0.2) / 6.9) * 6.9 - 0.2}]
 }
 
 set channel_band   350.0
