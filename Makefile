@@ -10,9 +10,10 @@ JOBS    ?= 8
 
 .PHONY: all test ci vectors vectors-check bench mutants coverage early signoff clean
 
-all: groute
+all: route
 
 include flow/flow.mk
+include scripts/sim_checks.mk
 
 #------------------------------------------------------------------------------
 # Testbench data
@@ -54,7 +55,7 @@ CI_DB := $(FLOW_BUILD)/3_2_scan_chains.odb
 
 test: ci
 
-ci: vectors-check mutants
+ci: vectors-check mutants reset-xcheck reset-xcheck-bad
 	$(MAKE) PLACED_DB=$(CI_DB) early check-floorplan check-floorplan-bad
 
 clean:

@@ -107,6 +107,10 @@ lappend chains clk_data [dict get $flops clk_data]
 lappend chains clk_reg  [dict get $flops clk_reg]
 
 set scan_enable [[$block findBTerm scan_en] getNet]
+
+# The chain order goes beside the database, for the flush simulation
+set order [open [file rootname $::env(STAGE_OUTPUT)].chains w]
+
 set index 0
 foreach {clock members} $chains {
     set members [lsort -command {apply {{a b} {
@@ -168,7 +172,12 @@ foreach {clock members} $chains {
         }
     }
     puts "scan: chain $index on $clock, [llength $members] flops"
+    puts $order "chain $index $clock [llength $members]"
+    foreach inst $members {
+        puts $order [$inst getName]
+    }
     incr index
 }
+close $order
 
 write_db $::env(STAGE_OUTPUT)
