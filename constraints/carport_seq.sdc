@@ -3,8 +3,8 @@
 #------------------------------------------------------------------------------
 
 # SIGNOFF_MODE selects func or shift. The flow's own sessions leave it unset
-# and get the func clocks with scan_en and scan_mode free, so shift paths
-# also get hold repair.
+# and get the func clocks with scan_en free, so shift paths also get hold
+# repair.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
@@ -44,6 +44,13 @@ foreach clock {clk_core clk_data clk_reg} {
 # Functional mode holds both test inputs low.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_mode]
+}
+
+# The flow's sessions hold scan_mode low too. Left free, the reset bypass
+# and the clock-gate test enable form paths between the asynchronous clocks
+# that no sign-off mode has.
+if {$mode eq "flow"} {
     set_case_analysis 0 [get_ports scan_mode]
 }
 
