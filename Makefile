@@ -8,12 +8,14 @@ CONFIG  := signoff/carport_seq.toml
 SIGNOFF ?= signoff
 JOBS    ?= 8
 
-.PHONY: all test ci vectors vectors-check bench mutants coverage early signoff clean
+.PHONY: all test ci vectors vectors-check bench mutants coverage early signoff own-checks \
+        check-floorplan-final congestion-map clean
 
 all: route
 
 include flow/flow.mk
 include scripts/sim_checks.mk
+include scripts/layout_checks.mk
 
 #------------------------------------------------------------------------------
 # Testbench data
@@ -42,8 +44,37 @@ coverage:
 early: $(PLACED_DB)
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early $< --out $(BUILD)/signoff/early
 
-signoff:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/carport_seq
+# The whole sign-off, then the project's own checks. Each runs even when
+# the one before failed, and the target fails if any did.
+signoff: route
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/carport_seq || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+#------------------------------------------------------------------------------
+# Own checks
+#------------------------------------------------------------------------------
+
+OWN_CHECKS := check-floorplan-final hold-share hold-share-bad clock-tree clock-tree-bad \
+              scan-flush scan-flush-bad reset-xcheck reset-xcheck-bad
+
+own-checks: route
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+check-floorplan-final: $(FINAL_DB)
+	CHECK_DB=$(FINAL_DB) CHECK_STAGE=placed $(CHECK_FLOORPLAN)
+
+# Guide density of the global routes, before and after the clock trees
+congestion-map: $(ROUTE_CHECK_DB) $(FLOW_BUILD)/5_1_global_route.odb
+	python3 scripts/congestion_map.py $(FLOW_BUILD)/reports/3_5_route_check.guide \
+	  runs/congestion_placed.png --die 3266.46 2050.88 --scale 1
+	python3 scripts/congestion_map.py $(FLOW_BUILD)/reports/5_1_global_route.guide \
+	  runs/congestion_routed.png --die 3266.46 2050.88 --scale 1
 
 #------------------------------------------------------------------------------
 # Continuous integration

@@ -489,8 +489,15 @@ control band       rest     fire control, register port, print receiver,
 =================  =======  ================================================
 
 Column c holds the SRAMs of banks 2c and 2c+1 above their channels. Both SRAM
-rows lie below the keep-out: the top of the upper row is at 1,346 um, and
+rows lie below the keep-out: the top of the upper row is at 1,345.3 um, and
 the keep-out starts at 1,520 um.
+
+The global router takes every vertical track of the 6.9 um routing cell
+(gcell) that holds an SRAM's top edge. Logic placed above that edge inside
+the same gcell has no way out to the north, so each row's top edge is set
+0.2 um below a gcell boundary (779.5 um and 1,345.3 um). With the edges 0.8 um
+above a boundary, the trim capture logic of the upper row gave 124 overflows
+there (runs P5 and P6).
 
 9.3 Track budget of the gaps
 ----------------------------
@@ -554,7 +561,23 @@ SRAM has only a typical model).
 
 Each clock has one tree from its pin. The SRAM clock pins hang on the
 clk_core register tree, so the half-cycle read path and the SRAM address
-setup see balanced clocks.
+setup see balanced clocks. The tree builder would otherwise give the SRAMs a
+macro tree of their own, so their pins leave the clock net before the trees
+are built, and each then joins the leaf net of the nearest register of its
+own bank memory.
+
+The project's limits for the built trees are given in the following table.
+They are checked at both corners on the extracted layout.
+
+====================================  ======================================
+Item                                  Limit
+====================================  ======================================
+register skew (latest minus earliest  5% of the period (0.625 ns clk_core,
+arrival) of each clock                0.8 ns clk_data, 2.0 ns clk_reg)
+SRAM clock pins                       within 0.5 ns of the mean clk_core
+                                      register arrival
+hold buffers                          under 8% of the standard-cell area
+====================================  ======================================
 
 11.2 clk_core budget
 --------------------

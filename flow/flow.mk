@@ -6,6 +6,7 @@ FLOW_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 BUILD          ?= $(FLOW_ROOT)/build
 FLOW_BUILD     ?= $(BUILD)/flow
 FLOW_THREADS   ?= 8
+ROUTE_THREADS  ?= 10
 OPENROAD       ?= openroad
 
 RTL_FILES      ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
@@ -29,14 +30,16 @@ export SDC_FILE = $(SDC)
 SYNTH_DB      := $(FLOW_BUILD)/1_synth.odb
 FLOORPLAN_DB  := $(FLOW_BUILD)/2_6_scan.odb
 PLACED_DB     := $(FLOW_BUILD)/3_4_detail_place.odb
-GROUTE_DB     := $(FLOW_BUILD)/5_1_global_route.odb
+ROUTE_CHECK_DB := $(FLOW_BUILD)/3_5_route_check.odb
 
-.PHONY: synth floorplan place groute flow-clean FORCE
+.PHONY: synth floorplan place route-check cts route flow-clean FORCE
 
-synth:     $(SYNTH_DB)
-floorplan: $(FLOORPLAN_DB)
-place:     $(PLACED_DB)
-groute:    $(GROUTE_DB)
+synth:       $(SYNTH_DB)
+floorplan:   $(FLOORPLAN_DB)
+place:       $(PLACED_DB)
+route-check: $(ROUTE_CHECK_DB)
+cts:         $(FLOW_BUILD)/4_1_cts.odb
+route:       $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.slow.spef $(FLOW_BUILD)/6_final.fast.spef
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.hash $(FLOW_BUILD)/orfs $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
@@ -97,16 +100,18 @@ $(FLOW_BUILD)/1_synth.odb: $(FLOW_BUILD)/1_synth.hash
 # OpenROAD stages
 #------------------------------------------------------------------------------
 
-# stage NAME, INPUT_DB, SCRIPT: run flow/SCRIPT.tcl on INPUT_DB, write NAME.odb
+# stage NAME, INPUT_DB, SCRIPT[, THREADS]: run flow/SCRIPT.tcl on INPUT_DB,
+# write NAME.odb. The thread count is part of the hash, since results follow it.
 define stage
 $(FLOW_BUILD)/$(1).hash: $(FLOW_BUILD)/$(2).odb $(FLOW_ROOT)/flow/$(3).tcl $(STAGE_SCRIPTS) $(SDC) FORCE
-	$$(call content_hash,$(FLOW_BUILD)/$(2).odb $(FLOW_ROOT)/flow/$(3).tcl $(STAGE_SCRIPTS) $(SDC) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(FLOW_THREADS))
+	$$(call content_hash,$(FLOW_BUILD)/$(2).odb $(FLOW_ROOT)/flow/$(3).tcl $(STAGE_SCRIPTS) $(SDC) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(or $(4),$(FLOW_THREADS)))
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).hash
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	cd $(FLOW_ROOT) && STAGE_INPUT=$(FLOW_BUILD)/$(2).odb STAGE_OUTPUT=$$@ STAGE_NAME=$(1) \
+	  FLOW_THREADS=$(or $(4),$(FLOW_THREADS)) flock -n $(FLOW_BUILD)/logs/$(1).lock \
 	  /usr/bin/time -v -o $(FLOW_BUILD)/logs/$(1).time \
-	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/$(3).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
+	  $(OPENROAD) -exit -no_init -threads $(or $(4),$(FLOW_THREADS)) flow/$(3).tcl > $(FLOW_BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/logs/$(1).log; rm -f $$@; exit 1; }
 	@grep -E "Elapsed|Maximum resident" $(FLOW_BUILD)/logs/$(1).time
 endef
@@ -121,7 +126,52 @@ $(eval $(call stage,3_1_global_place,2_6_scan,global_place))
 $(eval $(call stage,3_2_scan_chains,3_1_global_place,scan_chains))
 $(eval $(call stage,3_3_repair,3_2_scan_chains,repair))
 $(eval $(call stage,3_4_detail_place,3_3_repair,detail_place))
-$(eval $(call stage,5_1_global_route,3_4_detail_place,global_route))
+$(eval $(call stage,3_5_route_check,3_4_detail_place,route_check,4))
+$(eval $(call stage,4_1_cts,3_4_detail_place,cts))
+$(eval $(call stage,5_1_global_route,4_1_cts,global_route))
+$(eval $(call stage,5_2_detail_route,5_1_global_route,detail_route,$(ROUTE_THREADS)))
+$(eval $(call stage,6_1_fill,5_2_detail_route,fill))
+$(eval $(call stage,6_final,6_1_fill,final))
+
+#------------------------------------------------------------------------------
+# Parasitics and GDS
+#------------------------------------------------------------------------------
+
+FINAL_DB  := $(FLOW_BUILD)/6_final.odb
+FINAL_GDS := $(FLOW_BUILD)/6_final.gds
+FINAL_SPEF = $(FLOW_BUILD)/6_final.slow.spef $(FLOW_BUILD)/6_final.fast.spef
+
+.PRECIOUS: $(FLOW_BUILD)/6_final.%.spef.hash
+
+$(FLOW_BUILD)/6_final.%.spef.hash: $(FINAL_DB) $(FLOW_ROOT)/flow/extract.tcl FORCE
+	$(call content_hash,$(FINAL_DB) $(FLOW_ROOT)/flow/extract.tcl $(STAGE_SCRIPTS) $(SDC),$*)
+
+$(FLOW_BUILD)/6_final.%.spef: $(FLOW_BUILD)/6_final.%.spef.hash
+	cd $(FLOW_ROOT) && STAGE_INPUT=$(FINAL_DB) STAGE_OUTPUT=$@ STAGE_NAME=6_extract_$* EXTRACT_CORNER=$* \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/extract.tcl > $(FLOW_BUILD)/logs/6_extract_$*.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/logs/6_extract_$*.log; rm -f $@; exit 1; }
+
+# KLayout reads the LEF paths of its technology relative to the DEF, so the
+# technology file is written beside the DEF.
+TECH_LEF  := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF  := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+CELL_GDS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS  := $(SRAM_DIR)/gds/$(SRAM).gds
+
+$(FLOW_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $(SRAM_LEF)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --reference-dir $(FLOW_BUILD)
+
+$(FLOW_BUILD)/6_final.gds.hash: $(FINAL_DB) FORCE
+	$(call content_hash,$(FLOW_BUILD)/6_final.def $(CELL_GDS) $(SRAM_GDS),gds)
+
+$(FINAL_GDS): $(FLOW_BUILD)/6_final.gds.hash $(FLOW_BUILD)/klayout.lyt
+	cd $(FLOW_BUILD) && klayout -zz -rd design_name=carport_seq -rd in_def=6_final.def \
+	  -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd out_file=6_final.gds -rd tech_file=klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > logs/6_gds.log 2>&1 \
+	  || { tail -20 logs/6_gds.log; rm -f $@; exit 1; }
+	@grep -q "All LEF cells have matching" $(FLOW_BUILD)/logs/6_gds.log
 
 #------------------------------------------------------------------------------
 # Floorplan check

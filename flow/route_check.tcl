@@ -1,5 +1,5 @@
 #------------------------------------------------------------------------------
-# global_route.tcl    Global route and congestion report
+# route_check.tcl    Global route of the placed design
 #------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -20,6 +20,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set reports [file join $::env(FLOW_BUILD) reports]
 global_route -allow_congestion -verbose \
     -congestion_report_file [file join $reports $::env(STAGE_NAME)_congestion.rpt]
+
+# The guides give the congestion map
+write_guides [file join $reports $::env(STAGE_NAME).guide]
 write_db $::env(STAGE_OUTPUT)
 
 estimate_parasitics -global_routing

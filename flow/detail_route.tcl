@@ -1,0 +1,39 @@
+#------------------------------------------------------------------------------
+# detail_route.tcl    Detailed route and antenna repair
+#------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+#------------------------------------------------------------------------------
+# Route
+#------------------------------------------------------------------------------
+
+set reports [file join $::env(FLOW_BUILD) reports]
+set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 \
+    -output_drc [file join $reports $::env(STAGE_NAME)_drc.rpt] -drc_report_iter_step 10]
+detailed_route {*}$route_args
+
+#------------------------------------------------------------------------------
+# Antennas
+#------------------------------------------------------------------------------
+
+# Each round of diodes needs another pass of the router.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2
+    detailed_route {*}$route_args
+}
+check_antennas -report_file [file join $reports $::env(STAGE_NAME)_antennas.rpt]
+
+write_db $::env(STAGE_OUTPUT)
+
+#------------------------------------------------------------------------------
+# Reports
+#------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_clock_slack
+report_design_area
