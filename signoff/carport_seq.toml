@@ -6,10 +6,14 @@ include  = "signoff/carport_seq.limits.toml"
 design   = "design.json"
 patience = 4
 
+# A partial run can read an earlier stage: -D stage=4_1_cts
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+odb   = "build/flow/$stage.odb"
+gds   = "build/flow/$stage.gds"
 
 #------------------------------------------------------------------------------
 # Modes
@@ -76,10 +80,11 @@ reason = "reset holds and their acknowledges, levels held for many cycles of the
 
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["u_print_rx.write_gray", "u_print_rx.read_gray", "u_print_rx.frame_release"]
+from     = ["u_print_rx.write_gray", "u_print_rx.read_gray", "u_print_rx.read_binary[3]",
+            "u_print_rx.frame_release"]
 gated_by = ["u_reset_control.core_enter_n", "u_reset_control.u_data_hold_core.q",
             "u_reset_control.data_enter_n", "u_reset_control.u_core_hold_data.q"]
-reason   = "Gray-coded FIFO pointers and the frame release toggle; each half is cleared by its own domain's reset and the other domain's synchronized hold"
+reason   = "Gray-coded FIFO pointers and the frame release toggle; each half is cleared by its own domain's reset and the other domain's synchronized hold; synthesis merges the read pointer's top Gray bit with the equal binary bit, read_binary[3]"
 
 [[crossing]]
 scheme   = "synchroniser"
@@ -97,8 +102,8 @@ reason = "FIFO entries, written before the write pointer moves and read under th
 [[crossing]]
 scheme = "qualified"
 from   = ["u_reg_port.hold_write", "u_reg_port.hold_addr", "u_reg_port.hold_wdata"]
-to     = ["u_reg_port.copy_write", "u_reg_port.copy_addr", "u_reg_port.copy_wdata"]
-reason = "request fields held from launch to completion, copied when the synchronized request toggle changes"
+to     = ["u_reg_port.access_write", "u_reg_port.copy_addr", "u_reg_port.access_wdata"]
+reason = "request fields held from launch to completion, copied when the synchronized request toggle changes; the netlist names the copies of write and wdata after the output ports they drive"
 
 [[crossing]]
 scheme = "qualified"
