@@ -12,8 +12,11 @@ set_propagated_clock [all_clocks]
 # Route
 #------------------------------------------------------------------------------
 
+# Signals and clocks stay on met1 to met4. Met5 carries power only.
+set_routing_layers -signal met1-met4 -clock met3-met4
+
 set reports [file join $::env(FLOW_BUILD) reports]
-set route_args [list -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1 \
+set route_args [list -verbose 1 \
     -output_drc [file join $reports $::env(STAGE_NAME)_drc.rpt] -drc_report_iter_step 10]
 detailed_route {*}$route_args
 

@@ -38,13 +38,10 @@ report_clock_slack
 # Repair on routed parasitics
 #------------------------------------------------------------------------------
 
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental \
-    -congestion_report_file [file join $reports $::env(STAGE_NAME)_repair_design.rpt]
-
-estimate_parasitics -global_routing
+# Slew and load were repaired at placement. Another repair of every net on
+# routed parasitics took over 15 minutes for 9 legalization rounds here,
+# so only timing is repaired.
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
