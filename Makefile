@@ -57,7 +57,7 @@ signoff: route
 #------------------------------------------------------------------------------
 
 OWN_CHECKS := check-floorplan-final hold-share hold-share-bad clock-tree clock-tree-bad \
-              scan-flush scan-flush-bad reset-xcheck reset-xcheck-bad
+              stage-slack stage-slack-bad scan-flush scan-flush-bad reset-xcheck reset-xcheck-bad
 
 own-checks: route
 	status=0; \
@@ -68,6 +68,24 @@ own-checks: route
 
 check-floorplan-final: $(FINAL_DB)
 	CHECK_DB=$(FINAL_DB) CHECK_STAGE=placed $(CHECK_FLOORPLAN)
+
+# Read, transport and request stages of the SRAM paths (review R2, R10)
+STAGE_SLACK = $(OPENROAD) -exit -no_init -threads 3 $(ROOT)/scripts/stage_slack.tcl
+
+stage-slack:
+	@mkdir -p $(CHECKS_BUILD)
+	@CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(SPEF_SLOW) $(STAGE_SLACK) > $(CHECKS_BUILD)/stage_slack.log 2>&1; \
+	  status=$$?; grep -E "^(FIGURE|FAIL|STAGE)" $(CHECKS_BUILD)/stage_slack.log; exit $$status
+
+# The renamed step registers must leave the transport stage without a path.
+stage-slack-bad:
+	@mkdir -p $(CHECK_CASES)
+	CASE_INPUT=$(FINAL_DB) CASE_OUTPUT=$(CHECK_CASES)/step_renamed.odb \
+	  $(OPENROAD) -exit -no_init $(ROOT)/tests/cases/stage_slack_renamed.tcl
+	CHECK_DB=$(CHECK_CASES)/step_renamed.odb CHECK_SPEF=$(SPEF_SLOW) $(STAGE_SLACK) \
+	  > $(CHECK_CASES)/step_renamed.log 2>&1; test $$? -eq 1
+	grep "^FAIL  transport step: no path" $(CHECK_CASES)/step_renamed.log
+	@echo "stage-slack-bad: the bad case failed as expected"
 
 # Guide density of the global routes, before and after the clock trees
 congestion-map: $(ROUTE_CHECK_DB) $(FLOW_BUILD)/5_1_global_route.odb

@@ -573,7 +573,7 @@ They are checked at both corners on the extracted layout.
 Item                                  Limit
 ====================================  ======================================
 register skew (latest minus earliest  5% of the period (0.625 ns clk_core,
-arrival) of each clock                0.8 ns clk_data, 2.0 ns clk_reg)
+clock arrival, without derates)       0.8 ns clk_data, 2.0 ns clk_reg)
 SRAM clock pins                       within 0.5 ns of the mean clk_core
                                       register arrival
 hold buffers                          under 8% of the standard-cell area
@@ -646,3 +646,44 @@ itself on the first clock edge inside the reset), a first stage of the
 register-reset synchronizer stuck at 1 (the port then opens one clk_reg cycle
 earlier, still inside the 10-cycle bound), and a lost reset of one channel's
 done flag (the next trigger clears it, and done is not read before tick 40).
+
+The project's own checks cover what the sign-off does not measure. They run
+in ``make signoff`` after the sign-off run, on the final database and its
+extracted parasitics, and each is shown to fail on a bad input of its own.
+They are given in the following table.
+
+======================  ==================================================
+Check                   Content and failing case
+======================  ==================================================
+check-floorplan-final   utilization over the core less the keep-out, the
+                        keep-out free of cells, pins and metal, pin sides
+                        and rail order, macro orientation, layers, chains;
+                        fails on a cell in the keep-out and a swapped rail
+hold-share              hold-buffer area under 8% of the standard-cell
+                        area; fails with buffers added past 8%
+clock-tree              the limits of section 11.1 at both corners, each in
+                        a session of its own; fails with an SRAM clock pin
+                        on the unbuffered clock net
+stage-slack             setup slack of the SRAM read, transport and address
+                        stages at the slow corner (findings R2 and R10);
+                        fails when a stage has no path
+scan-flush              a shift through all 16 chains of the final netlist
+                        in Icarus, every scan flop compared with its place
+                        in the chain order; fails on two exchanged flops
+reset-xcheck            four-state Icarus simulation of the RTL from unknown
+                        registers through minimum-length resets, no output
+                        unknown afterwards; fails with the rail register
+                        unreset
+======================  ==================================================
+
+The SDC sets no transition limit on clock paths, so no clock-slew check of
+the project's own applies. The sign-off limits clock-pin slew at the typical
+corner.
+
+13. RTL freeze
+==============
+
+The RTL is frozen at commit b63615c, the last commit that changed it. After
+the freeze an RTL change needs a reason from a report, a review finding or a
+failing test, and names it in its commit.
+

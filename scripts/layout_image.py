@@ -7,9 +7,10 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-if len(sys.argv) != 4:
-    sys.exit("usage: layout_image.py DEF PNG LEF_LIST_FILE")
-def_path, png_path, lef_list = sys.argv[1:]
+if len(sys.argv) not in (4, 5):
+    sys.exit("usage: layout_image.py DEF PNG LEF_LIST_FILE [LAYER,...]")
+def_path, png_path, lef_list = sys.argv[1:4]
+extra_layers = tuple(sys.argv[4].split(",")) if len(sys.argv) == 5 else ()
 
 # LEF views
 options = db.LoadLayoutOptions()
@@ -33,8 +34,8 @@ view.max_hier()
 view.add_missing_layers()
 view.set_config("text-visible", "false")
 
-# Cell and macro outlines, the keep-out, and the met5 straps, nothing else
-shown = ("OUTLINE", "PLACEMENT_BLK")
+# Cell and macro outlines and the keep-out, with the routing layers named
+shown = ("OUTLINE", "PLACEMENT_BLK") + extra_layers
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current().dup()
