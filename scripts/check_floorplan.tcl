@@ -21,6 +21,36 @@ proc overlaps {box x1 y1 x2 y2} {
     return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
 }
 
+# A routed wire enters the box when a point of one of its paths, or the
+# segment from the point before, lies in it. The wire's own bounding box
+# cannot be read from Tcl.
+proc wire_enters {wire x1 y1 x2 y2} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+            return 0
+        }
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                            $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            set previous {}
+        }
+        if {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            lassign [$decoder getPoint] x y
+            if {$previous eq ""} {
+                set previous [list $x $y]
+            }
+            lassign $previous px py
+            if {min($x, $px) < $x2 && max($x, $px) > $x1 && min($y, $py) < $y2 && max($y, $py) > $y1} {
+                return 1
+            }
+            set previous [list $x $y]
+        }
+    }
+}
+
 #------------------------------------------------------------------------------
 # Utilization at the floorplan
 #------------------------------------------------------------------------------
@@ -134,10 +164,7 @@ proc check_keepout {} {
             }
         }
         set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            set wbox [$wire getBBox]
-            if {$wbox ne "NULL" && [overlaps $wbox $x1 $y1 $x2 $y2]} { incr wires }
-        }
+        if {$wire ne "NULL" && [wire_enters $wire $x1 $y1 $x2 $y2]} { incr wires }
         # A guide is a whole gcell, so one on the edge may reach in by part of
         # a gcell. Only a guide wholly inside means a route through.
         foreach guide [$net getGuides] {
