@@ -39,7 +39,7 @@ test or run that covers it.
      - high
      - Matches stop at L, open requests are cancelled, and idle waits for
        every bank's pipeline to empty. Triggers and SRAM access only in idle.
-     - bench run fire_end: a full-bank burst before L, triggers at E+L+3 to E+L+9, SRAM writes from E+L-8 to E+L+12
+     - bench run fire_end: a full-bank burst before L, triggers at E+L+3 to E+L+9, SRAM writes from E+L-8 to E+L+12; the same run passes on the routed netlist of run P8 (sign-off gatesim, four starts), and the stage-slack check gives the read and transport stages of that layout
    * - R3
      - A 6-step waveform reads the unprogrammed word 7, and a 15-step one
        wraps the 4-bit pointer to the trim word.
@@ -79,7 +79,7 @@ test or run that covers it.
      - high
      - Pick, multiplexers and write-back stay in the channel band, so about
        600 wires cross.
-     - global route of the placed design with no overflow, and its congestion map (runs, placement record)
+     - run P6: global route of the placed design with no overflow, and its congestion map; run P8: no overflow after the clock trees, and detailed routing to zero markers
    * - R9
      - The bank-count rule picks 9 banks, whose 5 columns do not fit the
        core.
@@ -91,7 +91,7 @@ test or run that covers it.
        about 1.2 mm inside the half-cycle read window.
      - medium
      - Capture and parity at each port face, and one transport cycle.
-     - bench run steps: full-bank burst at the minimum dwell of 40; placed slack of the read and transport stages (runs, placement record)
+     - bench run steps: full-bank burst at the minimum dwell of 40, checked against 38 cycles, on the RTL and on the routed netlist of run P8 (sign-off gatesim); stage-slack check on the extracted P8 layout: read and transport stages (run P8 record)
    * - R11
      - ``scan_en`` held at 1 in shift is never timed.
      - medium

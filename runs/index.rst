@@ -11,7 +11,8 @@ Carport-SEQ runs
 
 Every run that decided something is listed in the following table. Timing is
 at ss_100C_1v60 with 5% derates, 10% on the SRAMs, scan flops and the setup
-uncertainty in, from the flow's own sessions (ideal clocks before the tree).
+uncertainty in, from the flow's own sessions (ideal clocks before the tree,
+extracted parasitics after routing).
 Hold is read at ff_n40C_1v95 in the same sessions. Area is standard cells and
 macros as openroad reports it (design area and utilization over the core).
 
@@ -72,6 +73,33 @@ macros as openroad reports it (design area and utilization over the core).
      - 124 (open)
      - not run
      - 45% at floorplan, about 47.9% placed
+   * - P6 SRAM rows on the gcell boundary
+     - 7d3c0ef
+     - 3_5_route_check
+     - placed +1.481 / +4.853 / +15.199; at global route -0.054 / +4.530 / +14.735
+     - placed 0; at global route -0.116
+     - +0.166 / +0.054 / +0.193
+     - 0
+     - not run
+     - 2.98 mm2, 45%
+   * - P7 clock-tree trial on the P5 placement
+     - 7d3c0ef (cts.tcl), P5 placement
+     - 4_1_cts
+     - +0.941 / -1.363 / +1.172 (clk_data from scan_mode paths)
+     - -2,144 in all groups
+     - +0.042 / +0.062 / +0.112
+     - n/a
+     - n/a
+     - 46%
+   * - P8 first full pass
+     - 979a5b9
+     - GDS and the whole sign-off run
+     - +0.505 / +4.766 / +15.181 (extracted)
+     - 0
+     - -0.015 / +0.051 / +0.099 (extracted)
+     - 0
+     - router 0; deck @@DRC@@
+     - 3.04 mm2, 46%
 
 2. Records
 ==========
@@ -82,3 +110,6 @@ Each decisive run has a short record beside this table:
 - P2 and P3: p2_first_placement.rst
 - P4: p4_control_band.rst
 - P5: p5_router_reserves.rst
+- P6: p6_sram_rows.rst
+- P7: p7_clock_tree_trial.rst
+- P8: p8_first_full_pass.rst

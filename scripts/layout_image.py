@@ -10,7 +10,12 @@ import klayout.lay as lay
 if len(sys.argv) not in (4, 5):
     sys.exit("usage: layout_image.py DEF PNG LEF_LIST_FILE [LAYER,...]")
 def_path, png_path, lef_list = sys.argv[1:4]
-extra_layers = tuple(sys.argv[4].split(",")) if len(sys.argv) == 5 else ()
+
+# Cell and macro outlines and the keep-out by default. A routed design,
+# whose fill covers every row, shows its wiring layers instead.
+shown = ("OUTLINE", "PLACEMENT_BLK")
+if len(sys.argv) == 5:
+    shown = tuple(sys.argv[4].split(","))
 
 # LEF views
 options = db.LoadLayoutOptions()
@@ -34,8 +39,6 @@ view.max_hier()
 view.add_missing_layers()
 view.set_config("text-visible", "false")
 
-# Cell and macro outlines and the keep-out, with the routing layers named
-shown = ("OUTLINE", "PLACEMENT_BLK") + extra_layers
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current().dup()

@@ -8,38 +8,45 @@ and its waveforms from a register port. It is one flat block, `carport_seq`,
 on sky130 (sky130_fd_sc_hd) at 80 MHz, with 256 channels in 8 banks and eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![Placed layout](runs/layout_placed.png)
+![Routed layout](runs/layout_routed.png)
 
-The picture shows the placed block: the channel band along the south edge,
-the two SRAM rows with the access channel between them, the control band, and
-the fuse keep-out in the north-east corner.
+The picture shows the routed block (met2 to met4): the channel band along the
+south edge, the two SRAM rows with the access channel between them and the
+column gaps that carry the north-south wires, the control band, and the fuse
+keep-out in the north-east corner.
 
 ## Status
 
-The block is **not signed off**. It has been taken through placement and
-global route. Placed setup is met at the slow corner in every clock, but the
-global route still leaves 124 overflows at the north face of the upper SRAM
-row (run P5, commit 0c82a12, down from 5,006 in P3). Clock trees, detailed routing, GDS and the whole sign-off run are the
-next milestone. What is closed and what is open is given below.
+The block is **not signed off**. The first full pass (run P8, commit
+979a5b9) took it to GDS and through the whole sign-off run in func and
+shift at every corner, with the verdict SIGNOFF FAIL: 25 checks pass, among them DRC, LVS, routing, IR drop, equivalence, crossings and the bench on the routed netlist, and antenna, slack, clocks, electrical and record fail. Every failing item
+stands in `signoff/pending` with its figure and cause, and the run record
+gives the next steps. The RTL is frozen at commit b63615c (plan, section 13).
+
+The targets are compared with the measured results in the following table.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Bench, all runs | pass | 9 of 9 pass | make ci (clean clone), d6721e6 |
-| Edges per fire cycle | at least 3,840 | 3,840 | bench workload, d6721e6 |
-| Line and branch coverage | 90% | 99.8% lines, 96.6% branches | make ci (clean clone), d6721e6 |
-| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | make ci (clean clone), d6721e6 |
-| Synthesized size | at most 1.5 x 74,000 | 59,197 instances | runs P1, d6721e6 |
-| Utilization at floorplan | 45% | 45.0% | runs P2, d6721e6 |
-| Placed WNS clk_core (slow) | at least -0.625 ns | +0.821 ns | runs P2, d6721e6 |
-| Placed WNS clk_data (slow) | at least -0.80 ns | +0.069 ns | runs P2, d6721e6 |
-| Placed WNS clk_reg (slow) | at least -2.0 ns | +0.078 ns | runs P2, d6721e6 |
-| Global-route overflow | 0 | 124 (open) | runs P5, 0c82a12 |
-| Setup, hold, DRC, LVS, IR drop at sign-off | signoff | not run yet | |
+| Bench, all runs | pass | 9 of 9 pass, on the RTL and the routed netlist | P8 sign-off (bench, gatesim), 979a5b9 |
+| Edges per fire cycle | at least 3,840 | 3,840 | P8 sign-off (goals), 979a5b9 |
+| Line and branch coverage | 90% | 99.8% lines, 96.6% branches | CI, d6721e6; P8 sign-off, 979a5b9 |
+| Mutants caught | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | CI, d6721e6; P8 sign-off, 979a5b9 |
+| Synthesized size | at most 1.5 x 74,000 | 59,189 cells | P8 sign-off (size), 979a5b9 |
+| Utilization at floorplan | 45% | 45.0% (46% routed) | P6, P8 |
+| Global-route overflow | 0 | 0 | P6 (placed), P8 (after the tree) |
+| Setup WNS clk_core / clk_data / clk_reg (ss) | at least 0 | +0.505 / +4.766 / +15.181 ns, TNS 0 | P8 flow extraction, 979a5b9 |
+| Hold WNS clk_core / clk_data / clk_reg (ff) | at least 0 | -0.015 / +0.051 / +0.099 ns (15 endpoints miss) | P8 flow extraction and sign-off, 979a5b9 |
+| Sign-off slack, func and shift | at least 0 | setup +0.504 ns; hold -0.015 ns at ff (15 endpoints), in both modes | P8 sign-off, 979a5b9 |
+| DRC (kit deck), router markers | 0 | 0 (3 of 3 items), router 0 | P8 sign-off, 979a5b9 |
+| LVS | clean | clean (10 of 10 items) | P8 sign-off, 979a5b9 |
+| Static IR drop | 3% | 0.05% VPWR, 0.04% VGND (fed over every met5 strap) | P8 sign-off, 979a5b9 |
+| Hold-buffer share | under 8% | 0.49% (344 buffers) | P8 own check, 979a5b9 |
+| clk_core register skew (ss / ff) | 0.625 ns | 1.079 / 0.436 ns (open at ss) | P8 own check, 979a5b9 |
+| Die | 1.6:1 | 3,266.46 x 2,050.88 um (core 3,246.22 x 2,029.12) | P6, P8 |
 
-Placed timing is from the flow's own sessions with ideal clocks, 5% derates
-(10% on the SRAMs), scan flops and the setup uncertainty in. The SRAM has
-only a typical timing model, so every figure that includes an SRAM arc is an
-estimate. Open items stand in `signoff/pending`.
+Timing figures from the flow's own extraction are the worst path of each
+clock at the corner named. The SRAM has only a typical timing model, so every
+figure that includes an SRAM arc is an estimate.
 
 ## Documents
 
@@ -52,19 +59,24 @@ estimate. Open items stand in `signoff/pending`.
 
 The project needs the installed `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` from it is signed off. It also uses OpenROAD and
-OpenROAD-flow-scripts, Yosys with read_slang, Verilator, KLayout's Python
+OpenROAD-flow-scripts, Yosys with read_slang, Verilator, Icarus Verilog (the
+project's own scan flush and reset simulations), KLayout with its Python
 module, Python 3 and the sky130A kit with sky130_fd_sc_hd and
 sky130_sram_macros, all as installed on the build machine.
 
 ## Use
 
-    make test          # the CI run: vectors, bench, coverage, mutants,
-                       # flow through scan stitching, signoff --early,
-                       # floorplan check and its failing case
+    make test          # the CI run: vectors, bench, coverage, mutants, reset
+                       # simulation, flow through scan stitching,
+                       # signoff --early, floorplan check and failing cases
     make bench         # signoff --only lock,design,bench
     make place         # flow through detailed placement
-    make groute        # flow through global route
+    make route-check   # global route of the placed design (R8)
+    make route         # clock trees, routing, fill, GDS and parasitics
+    make signoff       # route, the whole sign-off run, then every own check
+    make own-checks    # the project's own checks on the final database
     make vectors       # regenerate tb/vectors from the reference model
 
-The build folder is `build/`. Runs repeat exactly at the pinned thread count
-(`FLOW_THREADS`, 8).
+The build folder is `build/`. Each stage reruns when the content of its
+inputs changes. Runs repeat exactly at the pinned thread counts
+(`FLOW_THREADS` 8, `ROUTE_THREADS` 10 for detailed routing).
