@@ -18,10 +18,14 @@ keep-out in the north-east corner.
 ## Status
 
 The block is **not signed off**. The first full pass (run P8, commit
-979a5b9) took it to GDS and through the whole sign-off run in func and
-shift at every corner, with the verdict SIGNOFF FAIL: 25 checks pass, among them DRC, LVS, routing, IR drop, equivalence, crossings and the bench on the routed netlist, and antenna, slack, clocks, electrical and record fail. Every failing item
-stands in `signoff/pending` with its figure and cause, and the run record
-gives the next steps. The RTL is frozen at commit b63615c (plan, section 13).
+979a5b9) took it to GDS and through the whole sign-off run in func and shift
+at every corner. The verdict was SIGNOFF FAIL: 25 checks pass, among them
+DRC, LVS, routing, IR drop, equivalence, crossings and the bench on the
+routed netlist, while antenna, slack, clocks, electrical and record fail.
+Every failing item stands in `signoff/pending` with its figure and cause,
+and the run record gives the next steps. That run was made with `make
+signoff` in the working build, not from a clean checkout. The RTL is frozen
+at commit b63615c (plan, section 13).
 
 The targets are compared with the measured results in the following table.
 
