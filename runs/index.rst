@@ -113,3 +113,7 @@ Each decisive run has a short record beside this table:
 - P6: p6_sram_rows.rst
 - P7: p7_clock_tree_trial.rst
 - P8: p8_first_full_pass.rst
+
+The main figures of the P8 build, against which the sign-off's record check
+compares later runs, are in signoff.csv. The sign-off command writes that
+file in a run with ``--record``.

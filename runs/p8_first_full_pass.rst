@@ -53,7 +53,9 @@ marker), IR drop (0.05% on VPWR, 0.04% on VGND, fed over every met5 strap),
 power (128.5 mW on the workload, 83.5 mW of it the SRAM estimate),
 equivalence, crossings, the structure and RTL checks, and the bench on the
 synthesized and routed netlists (gatesim, 18 of 18) passed. The record check
-could not run, because runs/signoff.csv had no row yet.
+could not run, because runs/signoff.csv had no row yet. A second whole run
+on the same build with ``--record`` then wrote that file (17 figures) and
+repeated every other result, so only the four failing checks remain.
 
 The worst slack of each clock, as the sign-off's timing reports give it, is
 listed in the following table in ns. Setup TNS is 0 everywhere. Hold TNS is
