@@ -22,7 +22,9 @@ The block is **not signed off**. The first full pass (run P8, commit
 at every corner. The verdict was SIGNOFF FAIL: 25 checks pass, among them
 DRC, LVS, routing, IR drop, equivalence, crossings and the bench on the
 routed netlist, while antenna, slack, clocks, electrical and record fail.
-Every failing item stands in `signoff/pending` with its figure and cause,
+A second whole run with `--record` wrote `runs/signoff.csv` for the record
+check and repeated every other result. Every failing item stands in
+`signoff/pending` with its figure and cause,
 and the run record gives the next steps. That run was made with `make
 signoff` in the working build, not from a clean checkout. The RTL is frozen
 at commit b63615c (plan, section 13).
