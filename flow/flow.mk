@@ -50,10 +50,12 @@ flow-clean:
 
 # A stage reruns when the content of an input changes, not its date. The hash
 # file is rewritten only when the digest differs, and the stage depends on it.
+# It holds digests and file names without folders, so that a checkout laid
+# anew in another folder keeps the results of its build folder.
 define content_hash
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) > $@.new
-	@echo "$(2)" | sha256sum >> $@.new
+	@sha256sum $(1) | sed 's| .*/| |' > $@.new
+	@echo "$(notdir $(2))" | sha256sum >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
