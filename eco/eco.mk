@@ -5,7 +5,7 @@
 ECO_ROOT            := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 ECO_BUILD           ?= $(BUILD)/eco
 ECO_KIT             := $(ECO_BUILD)/kit
-ECO_THREADS         ?= 4
+ECO_THREADS         ?= 10
 
 # The frozen database and its parasitics. They are read, never made here.
 ECO_START_DB        ?= $(FLOW_BUILD)/6_final.odb

@@ -201,6 +201,65 @@ dict for {band band_taps} $taps {
 puts "cts: trunk of $trunk_count buffers, spine at x [expr {$spine_x / double($dbu)}] um"
 
 #------------------------------------------------------------------------------
+# Roots of clk_data and clk_reg
+#------------------------------------------------------------------------------
+
+# Built from the port, the clk_reg tree had its first buffer at its sinks'
+# centre, and the port drove 0.32 pF to it: 2.4 ns of slew at ss_100C_1v60
+# on global-route parasitics (run P10). Each of the two clocks gets a buffer
+# 10 um inside its pin and one every 400 um on the way to its sinks' centre,
+# and its tree is built from there.
+set port_root_nets {}
+foreach name {clk_data clk_reg} {
+    set port [$block findBTerm $name]
+    set box  [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {max([$core xMin] + 10 * $dbu, min(([$box xMin] + [$box xMax]) / 2, [$core xMax] - 10 * $dbu))}]
+    set y [expr {max([$core yMin] + 10 * $dbu, min(([$box yMin] + [$box yMax]) / 2, [$core yMax] - 10 * $dbu))}]
+    set net   [$port getNet]
+    set loads [$net getITerms]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr sum_x $load_x
+        incr sum_y $load_y
+    }
+    set centre_x [expr {$sum_x / [llength $loads]}]
+    set centre_y [expr {$sum_y / [llength $loads]}]
+    set length [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+    set count  [expr {max(1, int(ceil($length / (400.0 * $dbu))))}]
+    set driven $net
+    for {set index 0} {$index < $count} {incr index} {
+        # The first buffer at the pin, the others along x first, then y
+        set fraction [expr {$index / double($count)}]
+        set along [expr {$fraction * $length}]
+        set leg_x [expr {abs($centre_x - $x)}]
+        if {$along <= $leg_x} {
+            set buffer_x [expr {$x + ($centre_x > $x ? 1 : -1) * $along}]
+            set buffer_y $y
+        } else {
+            set buffer_x $centre_x
+            set buffer_y [expr {$y + ($centre_y > $y ? 1 : -1) * ($along - $leg_x)}]
+        }
+        set buffer [odb::dbInst_create $block $tap_master clkport_${name}_$index]
+        $buffer setLocation [expr {int($buffer_x)}] [expr {int($buffer_y)}]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_port_$index]
+        $output setSigType CLOCK
+        [$buffer findITerm X] connect $output
+        [$buffer findITerm A] connect $driven
+        set driven $output
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $driven
+    }
+    lappend port_root_nets [$driven getName]
+    puts [format "cts: %s from (%.0f, %.0f) um through %d buffers to %d sinks" $name \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $count [llength $loads]]
+}
+
+#------------------------------------------------------------------------------
 # Trees
 #------------------------------------------------------------------------------
 
@@ -210,7 +269,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # the trunk stays as placed and nothing is built behind a clock gate. The
 # clock gates are sinks like the registers (-no_insertion_delay).
 clock_tree_synthesis -sink_clustering_enable -apply_ndr none -no_insertion_delay \
-    -clk_nets [concat $tap_nets clk_data clk_reg] \
+    -clk_nets [concat $tap_nets $port_root_nets] \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 

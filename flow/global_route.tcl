@@ -25,6 +25,7 @@ set_global_routing_layer_adjustment met4 0.05
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set reports [file join $::env(FLOW_BUILD) reports]
+set ::reports $reports
 global_route -verbose \
     -congestion_report_file [file join $reports $::env(STAGE_NAME)_congestion.rpt]
 
@@ -35,19 +36,60 @@ estimate_parasitics -global_routing
 report_clock_slack
 
 #------------------------------------------------------------------------------
-# Repair on routed parasitics
+# Repair on global-route parasitics
 #------------------------------------------------------------------------------
 
-# Slew and load were repaired at placement. Another repair of every net on
-# routed parasitics took over 15 minutes for 9 legalization rounds here,
-# so only timing is repaired.
+# Slew and load were repaired at placement on straight wires; the nets that
+# detour through the column gaps and the access channel only show here (766
+# slew pins on the global route of run P10). Repair with the router's own
+# parasitics calls the router again after each buffer, and did not finish
+# in 11 minutes (run T1). The router's parasitics are therefore written to
+# SPEF and read back, so that the repair times the routed nets from them
+# and new nets by placement estimate: 18 s, 738 cells resized, 68 buffers
+# and 52 pins left after one round (trial on run P10). Each round ends in
+# legalization and an incremental global route. The repair plans its
+# buffers on straight wires, so long single-load nets that detour keep
+# their slew (65 pins and 425 diode pins on such nets after the rounds of
+# run P10); they go to the repair on the routed database. A maximum wire
+# length of 350 um instead put 1,409 buffers on 1,296 nets in the first
+# round and took setup to -1.5 ns (trial on run P10).
+proc repair_round {name timing} {
+    set spef [file join $::reports $::env(STAGE_NAME)_$name.spef]
+    estimate_parasitics -global_routing -spef_file $spef
+    estimate_parasitics -placement
+    set base [file rootname $spef]
+    foreach corner {slow fast} {
+        if {![file readable ${base}_$corner.spef]} {
+            error "global_route: no SPEF written for $corner at ${base}_$corner.spef"
+        }
+        read_spef -corner $corner ${base}_$corner.spef
+    }
+    global_route -start_incremental
+    # The case on scan_mode would hide its buffer tree from the repair
+    unset_case_analysis [get_ports scan_mode]
+    repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis 0 [get_ports scan_mode]
+    if {$timing} {
+        repair_timing -setup -setup_margin 0.05 -repair_tns 100
+        repair_timing -hold -hold_margin 0.05
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    global_route -end_incremental \
+        -congestion_report_file [file join $::reports $::env(STAGE_NAME)_$name.rpt]
+    foreach corner {slow fast} {
+        file delete ${base}_$corner.spef
+    }
+    estimate_parasitics -global_routing
+    puts "global_route: after repair $name"
+    report_check_types -max_slew -max_capacitance -max_fanout
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+}
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental \
-    -congestion_report_file [file join $reports $::env(STAGE_NAME)_repair_timing.rpt]
+repair_round 1 1
+repair_round 2 1
 
 #------------------------------------------------------------------------------
 # Antennas
@@ -55,8 +97,15 @@ global_route -end_incremental \
 
 # A margin of 50% covers the difference between the router's estimate and
 # the wires that detailed routing draws. With 30%, 279 nets still broke the
-# rule after detailed routing (run P8).
+# rule after detailed routing (run P8). Those left after detailed routing
+# are repaired in its own session.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 50
+
+# The diodes load nets that were just repaired: in run P9, 4,452 of the
+# 5,435 pins over the slew limit at ss_100C_1v60 were diode pins, up to 55
+# diodes on one net of a single load. One more round of slew repair follows.
+repair_round antennas 0
+
 check_placement -verbose
 check_antennas -report_file [file join $reports $::env(STAGE_NAME)_antennas.rpt]
 

@@ -23,6 +23,36 @@ report_clock_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 #------------------------------------------------------------------------------
+# What the extracted parasitics leave to repair
+#------------------------------------------------------------------------------
+
+# After repairs, every pass of the router on this database took about as
+# long as a first route (runs P8 and P9: 9 minutes a pass), so the stage
+# changes nothing and routes nothing unless a figure calls for it.
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+set means  [lsort -real [dict values [leaf_arrivals]]]
+set spread [expr {[lindex $means end] - [lindex $means 0]}]
+set slews  [sta::max_slew_violation_count]
+set loads  [sta::max_capacitance_violation_count]
+set setup  [sta::worst_slack -max]
+set hold   [sta::worst_slack -min]
+set antennas [check_antennas]
+puts [format "routed_repair: leaf spread %.3f ns, %d slew and %d load pins over, setup %.3f ns, hold %.3f ns, %d antenna nets" \
+    $spread $slews $loads $setup $hold $antennas]
+
+# Leaf means within 0.4 ns keep the register skew inside 0.625 ns, as the
+# registers behind one leaf spread by up to 0.2 ns (run P10, global route).
+set balance [expr {$spread > 0.4}]
+set repair  [expr {$slews > 0 || $loads > 0}]
+set timing  [expr {$setup < 0 || $hold < 0.01}]
+if {!$balance && !$repair && !$timing && !$antennas} {
+    puts "routed_repair: nothing to repair, database passed on unchanged"
+    write_db $::env(STAGE_OUTPUT)
+    return
+}
+
+#------------------------------------------------------------------------------
 # Repair
 #------------------------------------------------------------------------------
 
@@ -33,10 +63,9 @@ foreach inst [$block getInsts] {
     dict set before_location [$inst getName] [$inst getLocation]
 }
 
-# Each pass of the router after an ECO took about as long as the first route
-# (run P9), so the diodes for the first route's antenna misses go in now and
-# are routed in the same pass as the repairs.
-repair_antennas sky130_fd_sc_hd__diode_2
+if {$antennas} {
+    repair_antennas sky130_fd_sc_hd__diode_2
+}
 
 # Only new and resized cells may move, so every placed cell is locked while
 # the repairs are legalized.
@@ -54,19 +83,24 @@ global_route -start_incremental
 # at ss_100C_1v60 after the first route of run P9, against 0.26 ns with
 # placement parasitics). One round of balancing on the extracted arrivals
 # comes first, so that the repairs see the final clocks.
-source [file join [file dirname [info script]] clock_balance.tcl]
-balance_clock 1 {}
+if {$balance} {
+    balance_clock 1 {}
+}
 
-# The case on scan_mode would hide its buffer tree from the repair
-unset_case_analysis [get_ports scan_mode]
-repair_design
-set_case_analysis 0 [get_ports scan_mode]
+if {$repair} {
+    # The case on scan_mode would hide its buffer tree from the repair
+    unset_case_analysis [get_ports scan_mode]
+    repair_design
+    set_case_analysis 0 [get_ports scan_mode]
+}
 
 # The hold margin covers the flow's extraction against the sign-off's
 # (equal to the picosecond in run P8) and the routes that the repair
 # itself changes.
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
-repair_timing -hold -hold_margin 0.03
+if {$timing || $balance} {
+    repair_timing -setup -setup_margin 0.02 -repair_tns 100
+    repair_timing -hold -hold_margin 0.03
+}
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
