@@ -632,17 +632,32 @@ before the last repairs.
 Slew and load are first repaired at placement with 20% in hand, because the
 placement's estimate sees straight wires where the long nets detour around
 the SRAM rows. After the tree, setup and hold are repaired at both corners
-with a margin of 0.05 ns, and again on global-route parasitics, where
-antenna diodes are also added with a 50% ratio margin. The router then makes
-one pass. A repair stage on the routed database reads its extracted
-parasitics at both corners, adds diodes for the antenna misses of that
-route, balances the clk_core leaves once more on the extracted arrivals,
-repairs slew, load, setup and hold (hold with 0.03 ns in hand, since the
-flow's and the sign-off's hold figures agreed to the picosecond in run P8),
-legalizes only the new and resized cells and routes the changed nets again.
-Antenna repair and routing are repeated up to twice more before fill. After
-such changes the router takes about as long as on the first route (run P9),
-so every further pass counts.
+with a margin of 0.05 ns. After global routing, two rounds repair slew, load,
+setup and hold on the global router's parasitics. The repair does not use
+them directly: with global-route parasitics it calls the router again after
+every buffer and did not finish in 11 minutes (run T1). The parasitics are
+written to SPEF and read back, so that routed nets are timed from the
+router's wires and new nets by placement estimate; a round then takes
+seconds (run P10: 810 slew pins found in the first round, 742 cells resized
+and 59 buffers added). Antenna diodes follow with a 50% ratio margin, and a
+third round repairs the slew that they add. The repair plans its buffers on
+straight wires, so long nets with a single load that detour keep their slew
+after these rounds (65 pins and 425 diode pins on such nets in run P10); a
+maximum wire length of 350 um was tried instead and put 1,409 buffers on
+1,296 nets and 1.5 ns of setup loss into the first round.
+
+The router makes one pass, and in the same session one round of diodes for
+its antenna misses. A repair stage on the routed database then reads the
+extracted parasitics at both corners and acts only where a figure calls for
+it: diodes for antenna misses, one more balancing of the clk_core leaves on
+the extracted arrivals where their means spread by more than 0.4 ns, slew
+and load repair where any pin is over, setup and hold repair where setup is
+negative or hold under 0.01 ns (hold with 0.03 ns in hand, since the flow's
+and the sign-off's hold figures agreed to the picosecond in run P8). It
+legalizes only the new and resized cells and routes the changed nets again,
+and repeats antenna repair and routing up to twice more before fill. After
+such changes the router takes about as long as on the first route (runs P8
+and P9), so the stage routes nothing when nothing is to be repaired.
 
 10. Power grid
 ==============
@@ -660,8 +675,13 @@ SRAM has only a typical model).
 11.1 Trees
 ----------
 
-clk_data and clk_reg each have one tree from their pin, built by the tree
-builder with its default clustering. clk_core has 10,705 registers, 264 clock
+clk_data and clk_reg each have one tree, built by the tree builder with its
+default clustering from a clkbuf_16 10 um inside their pin, with a further
+clkbuf_16 every 400 um on the way to their sinks' centre (one for clk_data,
+five for clk_reg, whose pin is on the north edge far from the register
+port's registers). Built from the pin itself, the clk_reg tree's first
+buffer sat at the sinks' centre and the port drove 0.32 pF to it, 2.4 ns of
+slew at ss_100C_1v60 on global-route parasitics (run P10). clk_core has 10,705 registers, 264 clock
 gates and 16 SRAM clock pins spread over the whole core, with the SRAM rows
 between its three bands, so its tree is laid out by the flow (clock-tree
 stage) as a trunk, taps and local trees.
@@ -677,7 +697,7 @@ stage) as a trunk, taps and local trees.
   repeater is placed every 400 um at most. The trunk therefore runs only
   through the bands and the middle gap, never across an SRAM.
 - Local trees. The tree builder builds a tree under each tap only
-  (``-clk_nets`` with the tap nets, clk_data and clk_reg), so it leaves the
+  (``-clk_nets`` with the tap nets and the two port roots), so it leaves the
   trunk as placed. It treats a clock gate as a sink like a register
   (``-no_insertion_delay``). Its own default, which gives gates a separate
   tree balanced by an insertion-delay estimate, spread the gates' clock pins

@@ -162,6 +162,7 @@ Each decisive run has a short record beside this table:
 - S1: s1_unit_sizes.rst
 - P9: p9_trunk_clean_build.rst
 - T1: t1_clock_structure.rst
+- T2: t2_route_repair.rst
 - K1 and E1: e1_eco_on_p8.rst
 
 The main figures of the P8 build, against which the sign-off's record check
