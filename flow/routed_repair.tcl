@@ -108,6 +108,7 @@ proc detour_buffers {step_um} {
     # Nets with a pin over the slew limit at any corner
     set nets {}
     set report [file join $::env(FLOW_BUILD) reports $::env(STAGE_NAME)_slew.rpt]
+    file mkdir [file dirname $report]
     report_check_types -max_slew -violators > $report
     set file [open $report]
     foreach line [split [read $file] \n] {
