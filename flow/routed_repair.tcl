@@ -19,6 +19,9 @@ set reports [file join $::env(FLOW_BUILD) reports]
 
 read_spef -corner slow $::env(STAGE_SPEF_SLOW)
 read_spef -corner fast $::env(STAGE_SPEF_FAST)
+# Nets that the repairs change get Steiner estimates, the rest keep their
+# extracted parasitics.
+est::set_parasitics_src placement
 report_clock_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
@@ -229,6 +232,84 @@ proc detour_buffers {step_um} {
 }
 
 #------------------------------------------------------------------------------
+# Gate buffers split
+#------------------------------------------------------------------------------
+
+# On the first route of run C10 the registers behind 19 clock-gate buffers
+# (clkbuf_16 driving 22 to 32 registers) saw up to 173 ps of clock slew at
+# tt_025C_1v80 (limit 150 ps); each of those nets had at least 0.238 ns at
+# ss_100C_1v60 in the flow's extraction. A gate net with more than limit ns
+# at ss gets a second clkbuf_16, driven by the gate, for the half of its
+# registers on the far side of their median along the longer side of their
+# box. Returns the number of nets split.
+proc split_gate_nets {limit} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    set split 0
+    foreach net [get_nets -quiet clkgate_buf_*_net] {
+        set worst 0
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $limit} {
+            continue
+        }
+        set db_net [sta::sta_to_db_net $net]
+        set driver [[$db_net getFirstOutput] getInst]
+        set loads {}
+        foreach iterm [$db_net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend loads [list $x $y $iterm]
+            }
+        }
+        set xs [lmap load $loads { lindex $load 0 }]
+        set ys [lmap load $loads { lindex $load 1 }]
+        set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+            >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+        set loads [lsort -integer -index $axis $loads]
+        lassign [$driver getLocation] driver_x driver_y
+        set half [expr {[llength $loads] / 2}]
+        set low  [lrange $loads 0 [expr {$half - 1}]]
+        set high [lrange $loads $half end]
+        # The half whose centre lies farther from the buffer moves
+        set centre {}
+        foreach part [list $low $high] {
+            set sum_x 0
+            set sum_y 0
+            foreach load $part {
+                incr sum_x [lindex $load 0]
+                incr sum_y [lindex $load 1]
+            }
+            lappend centre [list [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
+        }
+        set far 1
+        if {abs([lindex $centre 0 0] - $driver_x) + abs([lindex $centre 0 1] - $driver_y)
+            > abs([lindex $centre 1 0] - $driver_x) + abs([lindex $centre 1 1] - $driver_y)} {
+            set far 0
+        }
+        set name [$driver getName]_b
+        set buffer [odb::dbInst_create $block $master $name]
+        lassign [lindex $centre $far] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm X] connect $output
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        foreach load [lindex [list $low $high] $far] {
+            set iterm [lindex $load 2]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        incr split
+    }
+    puts "routed_repair: $split clock-gate nets split"
+    global_connect
+    return $split
+}
+
+#------------------------------------------------------------------------------
 # What the extracted parasitics leave to repair
 #------------------------------------------------------------------------------
 
@@ -249,7 +330,16 @@ puts [format "routed_repair: leaf spread %.3f ns, %d slew and %d load pins over,
 
 # Leaf means within 0.4 ns keep the register skew inside 0.625 ns, as the
 # registers behind one leaf spread by up to 0.2 ns (run P10, global route).
-set balance [expr {$spread > 0.4}]
+set gate_slew 0
+foreach net [get_nets -quiet clkgate_buf_*_net] {
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set gate_slew [expr {max($gate_slew, [get_property $pin slew_max])}]
+    }
+}
+puts [format "routed_repair: clock slew behind the gates up to %.3f ns" $gate_slew]
+
+set gates   [expr {$gate_slew > 0.22}]
+set balance [expr {$spread > 0.4 || $gates}]
 set repair  [expr {$slews > 0 || $loads > 0}]
 set timing  [expr {$setup < 0 || $hold < 0.01}]
 if {!$balance && !$repair && !$timing && !$antennas} {
@@ -289,6 +379,9 @@ global_route -start_incremental
 # at ss_100C_1v60 after the first route of run P9, against 0.26 ns with
 # placement parasitics). One round of balancing on the extracted arrivals
 # comes first, so that the repairs see the final clocks.
+if {$gates} {
+    split_gate_nets 0.22
+}
 if {$balance} {
     balance_clock 1 {}
 }
