@@ -649,11 +649,15 @@ maximum wire length of 350 um was tried instead and put 1,409 buffers on
 The router makes one pass, and in the same session one round of diodes for
 its antenna misses. A repair stage on the routed database then reads the
 extracted parasitics at both corners and acts only where a figure calls for
-it: diodes for antenna misses, one more balancing of the clk_core leaves on
-the extracted arrivals where their means spread by more than 0.4 ns, slew
-and load repair where any pin is over, setup and hold repair where setup is
-negative or hold under 0.01 ns (hold with 0.03 ns in hand, since the flow's
-and the sign-off's hold figures agreed to the picosecond in run P8). It
+it: diodes for antenna misses, a second buffer for clock-gate nets over
+0.22 ns of clock slew at ss (section 11.1), one more balancing of the
+clk_core leaves on the extracted arrivals where their means spread by more
+than 0.4 ns or gate nets were split, buffers every 500 um along the global
+route of nets with a slew miss (the repair's own plan sees straight wires),
+slew and load repair where any pin is over, setup and hold repair where
+setup is negative or hold under 0.01 ns (hold with 0.03 ns in hand, since
+the flow's and the sign-off's hold figures agreed to the picosecond in run
+P8). It
 legalizes only the new and resized cells and routes the changed nets again,
 and repeats antenna repair and routing up to twice more before fill. After
 such changes the router takes about as long as on the first route (runs P8
@@ -711,7 +715,12 @@ stage) as a trunk, taps and local trees.
   trees are built each gate moves from its leaf net to the net above,
   beside the leaf buffers, and the balancing lifts the other leaves to it.
   Two levels up, 42 gates and buffers shared one net, and the gates' clock
-  pins saw 0.68 ns of slew at ss_100C_1v60 (run T1).
+  pins saw 0.68 ns of slew at ss_100C_1v60 (run T1). On the first route of
+  run C10, the registers behind 19 of the 264 gate buffers still saw up to
+  173 ps at tt_025C_1v80 (limit 150 ps), each of those nets at 0.238 ns or
+  more at ss_100C_1v60. The repair on the routed database therefore gives
+  every gate net over 0.22 ns at ss a second clkbuf_16, driven by the gate,
+  for the half of its registers farther from the first (37 nets in C10).
 - SRAM clock pins. Each pin leaves the net before the trees are built and
   gets a clkbuf_8 of its own beside the macro, driven from the net two
   levels above the nearest leaf or tap buffer.
