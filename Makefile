@@ -58,13 +58,15 @@ early: $(PLACED_DB)
 
 # The whole sign-off and the project's own checks of the frozen level, then
 # the ECO under the updated kit and the same of the ECO level. Each runs even
-# when the one before failed, and the target fails if any did.
+# when the one before failed, and the target fails if any did. Both sign-off
+# runs write their main figures to runs/signoff.csv (--record), which is
+# committed with the run's record.
 signoff: route
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out $(BUILD)/signoff/carport_seq || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --record --out $(BUILD)/signoff/carport_seq || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) --out $(BUILD)/signoff/carport_seq_eco || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) --record --out $(BUILD)/signoff/carport_seq_eco || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
