@@ -134,7 +134,13 @@ $(eval $(call stage,4_1_cts,3_4_detail_place,cts,,$(FLOW_ROOT)/flow/clock_balanc
 $(eval $(call stage,4_2_clock_repair,4_1_cts,clock_repair))
 $(eval $(call stage,5_1_global_route,4_2_clock_repair,global_route))
 $(eval $(call stage,5_2_detail_route,5_1_global_route,detail_route,$(ROUTE_THREADS)))
-$(eval $(call stage,6_1_fill,5_3_routed_repair,fill))
+# The repair on the routed database (5_3) runs only with ROUTED_REPAIR=1. In
+# run C10 its route stopped after 64 passes with 12,709 markers, most of them
+# in the access channel where its buffers had gone, so fill starts from the
+# detailed route until the stage is made to converge.
+ROUTED_REPAIR ?= 0
+FILL_INPUT    := $(if $(filter 1,$(ROUTED_REPAIR)),5_3_routed_repair,5_2_detail_route)
+$(eval $(call stage,6_1_fill,$(FILL_INPUT),fill))
 $(eval $(call stage,6_final,6_1_fill,final))
 
 # Repair on the routed database reads its extracted parasitics, so their
