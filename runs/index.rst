@@ -147,6 +147,34 @@ macros as openroad reports it (design area and utilization over the core).
      - router 32,295 markers, sign-off routing 24,160
      - 3.05 mm2, 46%
 
+   * - T2 repair around routing
+     - P9 and P10 databases, scripts of f09421e and f51fe45
+     - trial sessions on global routes and one routed database
+     - -0.769 (estimate) / -0.196 (same parasitics read back) at P10's global route
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - P10 clock trees and global route of the new flow
+     - f51fe45 on P9's placement
+     - 5_1_global_route; detailed route stopped in its fourth pass
+     - -0.769 / +4.198 / +14.984 (global-route estimate)
+     - -1.898
+     - +0.055 (global-route estimate)
+     - 0
+     - not run
+     - 46% (global route)
+   * - C10 clean checkout, repairs around routing
+     - f51fe45 to dfee466 (clone brought forward, see record)
+     - 6_final and GDS from the first route; routed repair stalled
+     - -0.286 / +4.721 / +16.005 (extracted first route)
+     - -0.455 (sign-off, 2 endpoints)
+     - +0.055 / +0.027 / +0.095 (extracted first route)
+     - 0
+     - router 0 after the first route and its antenna round
+     - see record
+
 2. Records
 ==========
 
@@ -163,6 +191,8 @@ Each decisive run has a short record beside this table:
 - P9: p9_trunk_clean_build.rst
 - T1: t1_clock_structure.rst
 - T2: t2_route_repair.rst
+- P10: p10_route_repair_preview.rst
+- C10: c10_clean_build.rst
 - K1 and E1: e1_eco_on_p8.rst
 
 The main figures of the P8 build, against which the sign-off's record check

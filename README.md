@@ -19,56 +19,58 @@ keep-out in the north-east corner.
 
 The block is **not signed off**, and release 1.0 has not been made.
 
-- Frozen level. The last whole sign-off run was on run P8 (commit 979a5b9,
-  working build): SIGNOFF FAIL with 25 checks passing, among them DRC, LVS,
-  routing, IR drop, equivalence, crossings and the bench on the routed
-  netlist. Run P9 (commit 99ca40b) rebuilt the block from a clean checkout
-  with the clk_core trunk of plan section 11.1 and took it through its first
-  detailed route, where the sign-off's timing group passed setup, hold and
-  port skew. Its repair on the routed database was stopped in its route, so
-  P9 reached no GDS and no whole sign-off run. What P9 still misses (clock
-  slew behind the gates, slew and load, antennas, the clk_core skew at ss)
-  stands in `signoff/pending` with the fixes made since, which have not yet
-  been routed.
-- ECO level. The kit update and the ECO stages (`make eco`) ran on the P8
-  database (run E1), which is not signed off. Its slack passed at every
-  corner under the new rules, and no banned cell remains, but its capped
-  route left router markers, so routing, DRC and LVS fail there.
+- Frozen level. Run C10 (commit dfee466, see its record for how the clone
+  was brought forward during the run) built the block from a clean
+  checkout and ran the whole sign-off on its first detailed route:
+  SIGNOFF FAIL on antenna, electrical, slack and clocks, with 24 checks
+  passing, among them DRC, LVS, routing, IR drop, power, equivalence,
+  crossings, the bench on the routed netlist, coverage and mutants. Of the
+  own checks, the clock-tree check misses its insertion targets by 6 and
+  36 ps and the stage-slack check the SRAM address paths. What it still
+  misses stands in `signoff/pending`, each row with its figure and cause.
+- The repair on the routed database (stage 5_3) did not converge in C10:
+  its changes landed in the access channel and the router stalled at 12,709
+  markers. Fill therefore starts from the first route unless
+  `ROUTED_REPAIR=1` is given, and the fixes it held (second gate buffers,
+  buffers along detoured nets, setup on the SRAM address paths, antenna
+  rounds) are to move ahead of detailed routing.
+- ECO level. The kit update and the ECO stages ran on C10's database in a
+  copy of its build (run E2): 51 banned instances swapped, 202 buffers
+  along detoured nets, 61 cells resized; its route stalled like C10's
+  routed repair and was stopped, so the ECO level has no routed database
+  and no sign-off run.
 - The RTL is frozen at commit b63615c (plan, section 13).
 
 The targets are compared with the measured results in the following table.
-The frozen level's figures come from P8's whole sign-off run unless P9 is
-named; the ECO level's from E1.
+The frozen level's figures come from C10's whole sign-off run (dfee466)
+unless another run is named; the ECO level's from E1 (P8 database).
 
 | Target | Limit | Frozen level | ECO level |
 |---|---|---|---|
-| Bench, all runs | pass | 9 of 9, on the RTL and the routed netlist (P8, 979a5b9) | gatesim 18 of 18 (E1) |
-| Edges per fire cycle | at least 3,840 | 3,840 (P8, 979a5b9) | not run |
-| Line and branch coverage | 90% | 99.8% lines, 96.6% branches (CI) | not run |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 (CI, 9da60ca) | not run |
-| Synthesized size | at most 1.5 x 74,000 | 59,189 cells (P8, 979a5b9) | same netlist |
-| Die area | at most 6,700,000 um2 | 3,266.46 x 2,050.88 um, 6,699,117 um2 | unchanged (E1, frozen check) |
-| Global-route overflow | 0 | 0 (P9, 99ca40b) | n/a |
-| Sign-off setup, ss | at least 0 | +0.260 ns (P9 first route, 99ca40b); +0.504 ns (P8) | +0.404 ns (E1) |
-| Sign-off hold, ff | at least 0 | +0.037 ns (P9 first route); -0.015 ns (P8) | +0.018 ns (E1) |
-| Port registers from the mean | 0.5 ns | 0.362 ns (P9 first route); 0.679 ns (P8) | not read |
-| Clock-pin slew, tt | 150 ps | 455.8 ps behind the gates (P9 first route) | clocks check fails (E1) |
-| clk_core register skew, ss / ff | 0.625 ns | 0.688 / 0.227 ns (P9 first route) | 0.891 / 0.368 ns (E1) |
-| clk_core mean insertion, ss / ff | 5.2 / 1.9 ns | 4.943 / 1.833 ns (P9 first route); 7.193 / 2.599 (P8) | 7.426 ns at ss (E1) |
-| SRAM clock pins from the register mean | 0.5 ns | -0.261 to +0.343 ns (P9 first route) | not read |
-| Slew and load, ss | none over | 5,435 slew and 6 load pins (P9 first route, before its repair) | 1,796 and 3 (E1) |
-| Antenna | none | 206 nets (P9 first route); 4 (P8) | 18 nets (E1) |
-| DRC (kit deck), router markers | 0 | 0 (P8, 979a5b9); router 0 (P9 first route) | fails (E1, capped route) |
-| LVS | clean | clean (P8, 979a5b9) | fails (E1) |
-| Static IR drop | 3% | 0.05% VPWR, 0.04% VGND (P8) | passes (E1) |
-| Hold-buffer share | under 8% | 0.49% (P8) | not run |
-| Detailed route | about 1 h | 1 h 01 for the first route (P9) | 52 min, capped (E1) |
+| Bench, all runs | pass | 14 of 14 items, RTL and routed netlist (C10) | gatesim 18 of 18 (E1) |
+| Line and branch coverage | 90% | passes (C10; 99.8% lines, 96.6% branches in CI) | not run |
+| Mutants caught | 26 of 30, 14 of 20 control | passes (C10; 28 of 30, 20 of 20 in CI) | not run |
+| Synthesized size | at most 1.5 x 74,000 | passes (C10) | same netlist |
+| Die area | at most 6,700,000 um2 | 3,266.46 x 2,050.88 um, 6,699,117 um2 | unchanged (E1) |
+| Global-route overflow | 0 | 0 (C10) | n/a |
+| Sign-off setup, ss | at least 0 | -0.286 ns, 2 endpoints, TNS -0.455 ns (C10) | +0.404 ns (E1) |
+| Sign-off hold, ff | at least 0 | +0.028 ns (C10) | +0.018 ns (E1) |
+| Port registers from the mean | 0.5 ns | 0.329 ns clk_core at ss (C10) | not read |
+| Clock-pin slew, tt | 150 ps | 173 ps on 485 of 11,139 pins behind 19 gate buffers (C10) | clocks check fails (E1) |
+| clk_core register skew, ss / ff | 0.625 ns | 0.538 / 0.174 ns (C10) | 0.891 / 0.368 ns (E1) |
+| clk_core mean insertion, ss / ff | 5.2 / 1.9 ns | 5.206 / 1.936 ns, over the targets by 6 and 36 ps (C10) | 7.426 ns at ss (E1) |
+| SRAM clock pins from the register mean | 0.5 ns | -0.407 to +0.085 ns at ss (C10) | not read |
+| Slew and load, ss | none over | 591 slew pins, mostly diode pins on long nets; no load pin (C10) | 1,796 and 3 (E1) |
+| Antenna | none | 34 nets (C10) | 18 nets (E1) |
+| DRC (kit deck), router markers | 0 | passes (C10); router 0 | fails (E1, capped route) |
+| LVS | clean | clean (C10) | fails (E1) |
+| Static IR drop | 3% | passes (C10) | passes (E1) |
+| Hold-buffer share | under 8% | 0.02% (C10) | not run |
+| Detailed route | about 1 h | 1 h 08 for the first route, 36 min for its antenna round (C10) | stalled (E2) |
 
-Timing figures from the flow's own extraction are the worst path of each
-clock at the corner named. The SRAM has only a typical timing model, so every
-figure that includes an SRAM arc is an estimate. The record check compares
-a whole run with `runs/signoff.csv`, written from P8; a run with the new
-clock tree needs `--record` once.
+Timing figures are the sign-off's worst path at the corner named. The SRAM
+has only a typical timing model, so every figure that includes an SRAM arc
+is an estimate.
 
 ## Documents
 
@@ -96,7 +98,9 @@ sky130_sram_macros, all as installed on the build machine.
     make place         # flow through detailed placement
     make route-check   # global route of the placed design (R8)
     make route         # clock trees, routing, fill, GDS and parasitics
-    make signoff       # route, the whole sign-off run, then every own check
+    make signoff       # route, the whole sign-off run (--record) and every
+                       # own check of the frozen level, then the ECO and the
+                       # same of the ECO level
     make own-checks    # the project's own checks on the final database
     make eco           # kit update and ECO of the frozen database
     make eco-checks    # banned cells and frozen floorplan of the ECO level
@@ -105,5 +109,7 @@ sky130_sram_macros, all as installed on the build machine.
     make vectors       # regenerate tb/vectors from the reference model
 
 The build folder is `build/`. Each stage reruns when the content of its
-inputs changes. Runs repeat exactly at the pinned thread counts
+inputs changes. `make route ROUTED_REPAIR=1` puts the repair on the routed
+database (stage 5_3) between detailed routing and fill; by default fill
+starts from the detailed route (run C10). Runs repeat exactly at the pinned thread counts
 (`FLOW_THREADS` 8, `ROUTE_THREADS` 10 for detailed routing).
