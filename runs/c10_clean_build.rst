@@ -171,9 +171,12 @@ listed in signoff/pending with its cause:
   clk_data and clk_reg skew 0.024 and 0.123 ns at ss;
 - stage slack: read ports +2.549 and +2.574 ns, transport +8.255 and +8.823
   ns, request address -0.286 ns, fail;
-- scan flush: pass;
+- scan flush: pass; reset X-check: pass;
 - each bad case failed as expected (hold share, clock tree, stage slack,
-  scan flush).
+  scan flush, reset X-check).
+
+The make was then stopped at its ECO step (the ECO had run beside it, run
+E2 below).
 
 7. ECO on this database (run E2)
 ================================
