@@ -15,10 +15,13 @@ macros. Its function, ports and port budgets are given in the Carport-SEQ
 specification and the Carport-SEQ interface specification. These notes give
 what the chip needs to place, power, clock, test and time the block.
 
-The figures below come from the database of run P8, which is not signed off
-(its sign-off verdict was SIGNOFF FAIL). Each figure names the run that made
-it. "P8 views" means ``make views`` run on the P8 database, and "P8 sign-off"
-means the sign-off run recorded for P8.
+The figures below come from the database of run C10 (commit dfee466), which
+is not signed off (its sign-off verdict was SIGNOFF FAIL), or, where a
+figure was not measured again, from run P8. Each figure names the run that
+made it. "C10 views" means ``make views-frozen`` run on C10's database, and
+"C10 sign-off" the whole sign-off run of C10; "P8 views" and "P8 sign-off"
+the same on the P8 database. The ECO level has no routed database yet
+(run E2 in C10's record), so it has no views.
 
 1.1 Hand-off files
 ------------------
@@ -44,7 +47,7 @@ carport_seq_MODE_CORNER.sdc            hand-off constraints, func and shift
 CORNER is ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95, and MODE is func or
 shift. Each level takes 17 OpenROAD sessions of 3 threads, so the target
 should be given ``-j2``. On the P8 database both levels took 15 minutes that
-way (P8 views).
+way (P8 views), and the frozen level of C10 alone 7 minutes (C10 views).
 
 2. Outline and pins
 ===================
@@ -153,11 +156,12 @@ straps below the keep-out. The abstract obstructs met5 over the whole outline,
 strap ends included, so these joins are drawn by the chip's power-grid step as
 special wires, not by its signal router.
 
-The static IR drop of P8 sign-off was 0.05% on VPWR and 0.04% on VGND with
-every met5 strap fed, against a limit of 3%. A chip grid that feeds fewer
-straps, or one end of each, gives a larger drop and must be checked again.
-The power on the workload was 128.5 mW, of which 83.5 mW is the estimate for
-the SRAMs (P8 sign-off).
+The static IR drop of C10 sign-off was 0.051% on VPWR and 0.035% on VGND
+with every met5 strap fed, against a limit of 3%. A chip grid that feeds
+fewer straps, or one end of each, gives a larger drop and must be checked
+again. The power on the workload was 132.2 mW at tt_025C_1v80 (C10
+sign-off); in P8, 83.5 mW of the 128.5 mW then measured was the estimate for
+the SRAMs.
 
 4. Fuse keep-out
 ================
@@ -193,20 +197,22 @@ The three clocks are mutually asynchronous, and each has one tree from its
 pin. The chip's clock tree should allow for the insertion delay of the
 block's trees, because the port budgets count from it (section 7.2). The
 clocks are given in the following table, with the mean clock arrival at the
-block's registers at each corner (P8 views).
+block's registers at each corner (C10 views).
 
 ==========  =====  ================  =======  ========  ======================
 Clock       Edge   Pin centre (um)   func     shift     Mean arrival ss / tt /
                                                         ff (ns)
 ==========  =====  ================  =======  ========  ======================
-clk_core    north  x 110.63          12.5 ns  50 ns     7.193 / 3.984 / 2.599
-clk_data    west   y 1,354.90        16 ns    50 ns     1.447 / 0.807 / 0.536
-clk_reg     north  x 139.61          40 ns    50 ns     2.495 / 1.347 / 0.878
+clk_core    south  x 1,633.23        12.5 ns  50 ns     5.206 / 2.916 / 1.936
+clk_data    west   y 1,354.90        16 ns    50 ns     1.790 / 1.003 / 0.664
+clk_reg     north  x 112.01          40 ns    50 ns     2.635 / 1.493 / 1.010
 ==========  =====  ================  =======  ========  ======================
 
-Both SRAM ports are clocked by clk_core. With the clk_core trunk of run P9
-(pin at the south middle), the mean clk_core arrival after the first route
-was 4.944 ns at ss and 1.833 ns at ff.
+Both SRAM ports are clocked by clk_core, each pin by a buffer of its own
+beside the macro; their arrivals lay -0.407 to +0.085 ns from the register
+mean at ss (C10, own clock-tree check). clk_data and clk_reg each enter
+through a clkbuf_16 10 um inside their pin. The register skew of clk_core
+was 0.538 ns at ss and 0.174 ns at ff (C10).
 
 5.2 Resets
 ----------
@@ -317,30 +323,30 @@ section 6. The clocks, case analysis, loads, driving cells, derates and
 exceptions are carried over as read.
 
 The reference registers and the arrivals at their clock pins are given in
-the following table (P8 views), without the suffix that synthesis adds to
+the following table (C10 views), without the suffix that synthesis adds to
 register names (``$_DFF_P_`` and the like). The registers are the same in
 func and shift, and the header of each hand-off SDC names the full clock pin.
 
-==============  ==========  ==================================================  ===============
-Corner          Clock       Reference register                                  Early / late ns
-==============  ==========  ==================================================  ===============
-ss_100C_1v60    clk_core    g_bank[4].u_bank/u_refill/transport_step[2]         6.833 / 7.553
-ss_100C_1v60    clk_data    u_print_rx/fifo[4][12]                              1.375 / 1.519
-ss_100C_1v60    clk_reg     u_reg_port/reg_rdata[13]                            2.373 / 2.622
-tt_025C_1v80    clk_core    g_bank[4].u_bank/u_memory/step_dwell[2]             3.785 / 4.184
-tt_025C_1v80    clk_data    u_print_rx/fifo[3][12]                              0.767 / 0.847
-tt_025C_1v80    clk_reg     u_reg_port/reg_rdata[8]                             1.280 / 1.415
-ff_n40C_1v95    clk_core    g_bank[6].u_bank/g_channel[16].u_channel/request    2.469 / 2.729
-ff_n40C_1v95    clk_data    u_print_rx/fifo[2][12]                              0.509 / 0.563
-ff_n40C_1v95    clk_reg     u_reg_port/reg_rdata[8]                             0.833 / 0.921
-==============  ==========  ==================================================  ===============
+==============  ==========  =====================================================  ===============
+Corner          Clock       Reference register                                     Early / late ns
+==============  ==========  =====================================================  ===============
+ss_100C_1v60    clk_core    g_bank[7].u_bank/g_channel[22].u_channel/edge_tick[1]  4.946 / 5.466
+ss_100C_1v60    clk_data    u_print_rx/write_gray[2]                               1.700 / 1.879
+ss_100C_1v60    clk_reg     u_reg_port/hold_wdata[8]                               2.507 / 2.771
+tt_025C_1v80    clk_core    g_bank[1].u_bank/u_refill/write_edge_tick[10]          2.770 / 3.062
+tt_025C_1v80    clk_data    u_print_rx/fifo[2][25]                                 0.953 / 1.054
+tt_025C_1v80    clk_reg     u_reg_port/hold_wdata[7]                               1.419 / 1.568
+ff_n40C_1v95    clk_core    g_bank[7].u_bank/g_channel[23].u_channel/edge_tick[1]  1.839 / 2.033
+ff_n40C_1v95    clk_data    u_print_rx/fifo[3][25]                                 0.631 / 0.697
+ff_n40C_1v95    clk_reg     u_reg_port/hold_wdata[31]                              0.959 / 1.060
+==============  ==========  =====================================================  ===============
 
 The register differs between corners, so each corner has its own file. For
 each mode and corner, ``make views`` times the block once under the committed
 SDC and once under the hand-off SDC alone, and compares the worst setup and
 hold slack, rise and fall, through every port. The check fails on any
-difference over 0.01 ps. On the P8 database all 929 signal ports agreed in
-both modes at every corner, with at most 0.008 ps between them (P8 views).
+difference over 0.01 ps. On C10's database all 929 signal ports agreed in
+both modes at every corner, with at most 0.008 ps between them (C10 views).
 The check fails on a copy with the ``fire_trig`` setup budget moved by 10 ps
 (``make views-sdc-bad``).
 
