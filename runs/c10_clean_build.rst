@@ -212,11 +212,23 @@ For the ECO the same holds: the kit update cannot be met without some
 layout change, so the ECO's route has to converge where the first one
 needed most of its passes.
 
-9. Not checked
-==============
+9. Views
+========
 
-The whole sign-off of the ECO level, the hand-off views of C10's database
-and the release run were not run. C10 was stopped and resumed twice (section
+``make -j2 views-frozen`` on the same build (ecf7b0c, 7 minutes): GDS,
+abstract LEF (929 signal pins match the ports and the database; VPWR and
+VGND on 149 met5 straps), netlists, SPEF and Liberty at three corners,
+hand-off SDC for both modes and three corners, pin order. The hand-off SDC
+gave the same slack as the committed SDC at all 929 ports in both modes and
+every corner (at most 0.008 ps apart). Mean register arrivals: clk_core
+5.206 / 2.916 / 1.936 ns, clk_data 1.790 / 1.003 / 0.664 ns, clk_reg 2.635 /
+1.493 / 1.010 ns at ss / tt / ff.
+
+10. Not checked
+===============
+
+The whole sign-off of the ECO level, its views and the release run were not
+run. C10 was stopped and resumed twice (section
 1), so it does not count as the single clean run that closure asks for.
 
 The picture runs/layout_routed.png was drawn from C10's final DEF with
