@@ -657,11 +657,18 @@ route of nets with a slew miss (the repair's own plan sees straight wires),
 slew and load repair where any pin is over, setup and hold repair where
 setup is negative or hold under 0.01 ns (hold with 0.03 ns in hand, since
 the flow's and the sign-off's hold figures agreed to the picosecond in run
-P8). It
-legalizes only the new and resized cells and routes the changed nets again,
-and repeats antenna repair and routing up to twice more before fill. After
-such changes the router takes about as long as on the first route (runs P8
-and P9), so the stage routes nothing when nothing is to be repaired.
+P8). It legalizes only the new and resized cells and routes the changed
+nets again, and repeats antenna repair and routing up to twice more before
+fill. After such changes the router takes about as long as on the first
+route (runs P8 and P9), so the stage routes nothing when nothing is to be
+repaired.
+
+In run C10 that stage's route stalled: its changes (1,089 nets) landed in
+the access channel, where the first route had needed most of its passes,
+and 12,709 markers stayed after 64 passes. The ECO's route stalled the same
+way (run E2). Fill therefore starts from the detailed route, and the stage
+runs only with ``ROUTED_REPAIR=1``; its fixes are to move ahead of detailed
+routing (run C10, section 8).
 
 10. Power grid
 ==============
