@@ -639,8 +639,10 @@ every buffer and did not finish in 11 minutes (run T1). The parasitics are
 written to SPEF and read back, so that routed nets are timed from the
 router's wires and new nets by placement estimate; a round then takes
 seconds (run P10: 810 slew pins found in the first round, 742 cells resized
-and 59 buffers added). Antenna diodes follow with a 50% ratio margin, and a
-third round repairs the slew that they add. The repair plans its buffers on
+and 59 buffers added). Buffers every 500 um along the global-route path of
+the nets that still miss their slew follow, and a third round. Antenna
+diodes then go in with a 50% ratio margin, and a last round repairs the
+slew and setup that they cost. The repair plans its buffers on
 straight wires, so long nets with a single load that detour keep their slew
 after these rounds (65 pins and 425 diode pins on such nets in run P10); a
 maximum wire length of 350 um was tried instead and put 1,409 buffers on
@@ -667,8 +669,14 @@ In run C10 that stage's route stalled: its changes (1,089 nets) landed in
 the access channel, where the first route had needed most of its passes,
 and 12,709 markers stayed after 64 passes. The ECO's route stalled the same
 way (run E2). Fill therefore starts from the detailed route, and the stage
-runs only with ``ROUTED_REPAIR=1``; its fixes are to move ahead of detailed
-routing (run C10, section 8).
+runs only with ``ROUTED_REPAIR=1``. Its fixes moved ahead of detailed
+routing: the second gate buffer into the clock-tree stage (section 11.1),
+buffers along detoured nets into the global-route stage after its repair
+rounds, setup repair there with 0.2 ns in hand in every round, the round
+after the diodes included, and up to three antenna rounds in the router's
+session. On the route of run P11 setup (+0.084 ns) and every clock item
+passed and one antenna net was left; slew on diode pins of long nets was
+not yet met (556 pins at ss).
 
 10. Power grid
 ==============
@@ -715,8 +723,8 @@ stage) as a trunk, taps and local trees.
   over 0.8 ns. Sinks are clustered (``-sink_clustering_enable``) with
   clkbuf_4, clkbuf_8 and clkbuf_16, and no non-default rule is applied,
   because repair after the tree stopped on one.
-- Clock gates. Each gate drives one clkbuf_16 at the centre of its 22 or 32
-  registers, with no other tree behind it. Driven by the gates alone (as
+- Clock gates. Each gate drives clkbuf_16 buffers at the centre of its 22
+  or 32 registers, with no other tree behind them. Driven by the gates alone (as
   sdlclkp_4), those registers saw 456 ps of clock slew at tt_025C_1v80 (run
   P9). A gate and its buffer take more than one leaf stage, so after the
   trees are built each gate moves from its leaf net to the net above,
@@ -725,9 +733,10 @@ stage) as a trunk, taps and local trees.
   pins saw 0.68 ns of slew at ss_100C_1v60 (run T1). On the first route of
   run C10, the registers behind 19 of the 264 gate buffers still saw up to
   173 ps at tt_025C_1v80 (limit 150 ps), each of those nets at 0.238 ns or
-  more at ss_100C_1v60. The repair on the routed database therefore gives
-  every gate net over 0.22 ns at ss a second clkbuf_16, driven by the gate,
-  for the half of its registers farther from the first (37 nets in C10).
+  more at ss_100C_1v60. A gate with more than 16 registers (all 264 have 22
+  to 32) therefore drives two clkbuf_16, each for the half of its registers
+  on its side of their median along the longer side of their box; on the
+  route of run P11 no register clock pin was over 150 ps at tt.
 - SRAM clock pins. Each pin leaves the net before the trees are built and
   gets a clkbuf_8 of its own beside the macro, driven from the net two
   levels above the nearest leaf or tap buffer.

@@ -28,21 +28,9 @@ est::set_parasitics_src placement
 #------------------------------------------------------------------------------
 
 # The repair plans its buffers on straight wires, so long nets that detour
-# keep their slew through it (run T2). The flow's routed repair puts buffers
-# along their global-route paths first; its procedures are read from there.
-proc flow_procedures {path first last} {
-    set file [open $path]
-    set text [read $file]
-    close $file
-    set start [string first $first $text]
-    set end   [string first $last $text]
-    if {$start < 0 || $end < $start} {
-        error "repair: no procedures between '$first' and '$last' in $path"
-    }
-    uplevel #0 [string range $text $start [expr {$end - 1}]]
-}
-flow_procedures [file join [file dirname [info script]] .. flow routed_repair.tcl] \
-    "# Gcells covered by the net's guides" "# What the extracted parasitics leave to repair"
+# keep their slew through it (run T2). The flow's procedures put buffers
+# along their global-route paths first.
+source [file join [file dirname [info script]] .. flow detour.tcl]
 
 # The flow holds scan_mode at 0, which hides its net from slew repair. Sign-off
 # checks that net too, so the case is taken off for this step alone.

@@ -307,16 +307,14 @@ foreach inst $gates {
 
 # Driven by the gate alone, the 22 or 32 registers of a gate saw 456 ps of
 # clock slew at tt_025C_1v80 (run P9), and through a clkbuf_8 up to 0.41 ns
-# at ss_100C_1v60, so each gate drives them through a clkbuf_16 at their
-# centre.
+# at ss_100C_1v60, so each gate drives them through clkbuf_16 buffers at
+# their centre.
 set gate_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set gate_buffer_count 0
-foreach inst $gates {
-    set gated [[$inst findITerm GCLK] getNet]
-    set loads [lmap iterm [$gated getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set iterm
-    }]
+
+# A clkbuf_16 at the centre of a group of loads, driven from net
+proc gate_buffer {name net loads} {
+    global block gate_buffer_master
     set sum_x 0
     set sum_y 0
     foreach iterm $loads {
@@ -324,17 +322,45 @@ foreach inst $gates {
         incr sum_x $x
         incr sum_y $y
     }
-    set buffer [odb::dbInst_create $block $gate_buffer_master clkgate_buf_[incr gate_buffer_count]]
+    set buffer [odb::dbInst_create $block $gate_buffer_master $name]
     $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clkgate_buf_${gate_buffer_count}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
     foreach iterm $loads {
         $iterm disconnect
-        $iterm connect $net
+        $iterm connect $output
     }
-    [$buffer findITerm A] connect $gated
+    [$buffer findITerm A] connect $net
+}
+
+# One clkbuf_16 for 22 to 32 registers still gave up to 173 ps of clock
+# slew at tt_025C_1v80 behind 19 gates (run C10, limit 150 ps), so a gate
+# with more than 16 registers drives two, each for the half of them on its
+# side of their median along the longer side of their box.
+foreach inst $gates {
+    set gated [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    set name clkgate_buf_[incr gate_buffer_count]
+    if {[llength $loads] <= 16} {
+        gate_buffer $name $gated [lmap load $loads { lindex $load 2 }]
+        continue
+    }
+    set xs [lmap load $loads { lindex $load 0 }]
+    set ys [lmap load $loads { lindex $load 1 }]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+        >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set loads [lmap load [lsort -integer -index $axis $loads] { lindex $load 2 }]
+    set half [expr {[llength $loads] / 2}]
+    gate_buffer $name $gated [lrange $loads 0 [expr {$half - 1}]]
+    gate_buffer ${name}_b $gated [lrange $loads $half end]
 }
 
 #------------------------------------------------------------------------------

@@ -20,12 +20,12 @@ set route_args [list -verbose 1 \
     -output_drc [file join $reports $::env(STAGE_NAME)_drc.rpt] -drc_report_iter_step 10]
 detailed_route {*}$route_args
 
-# Antennas left by the router get diodes in this session, in one round:
-# the router keeps the routes that it has, and its first three passes route
-# only the nets that lost theirs, but the later passes repair markers across
-# the block, and each round of run P8 took about 40 minutes. What remains
-# goes to the repair on the routed database.
-for {set round 1} {$round <= 1 && [check_antennas]} {incr round} {
+# Antennas left by the router get diodes in this session, in up to three
+# rounds: the router keeps the routes that it has, and its first three
+# passes route only the nets that lost theirs. In run P11 the rounds put in
+# 524, 81 and 2 diodes and left 36, 2 and 1 antenna nets, in 43 minutes in
+# all (C10, with one round: 34 nets left).
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     puts "detail_route: antenna round $round"
     repair_antennas sky130_fd_sc_hd__diode_2
     detailed_route {*}$route_args

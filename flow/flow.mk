@@ -132,7 +132,7 @@ $(eval $(call stage,3_4_detail_place,3_3_repair,detail_place))
 $(eval $(call stage,3_5_route_check,3_4_detail_place,route_check,4))
 $(eval $(call stage,4_1_cts,3_4_detail_place,cts,,$(FLOW_ROOT)/flow/clock_balance.tcl))
 $(eval $(call stage,4_2_clock_repair,4_1_cts,clock_repair))
-$(eval $(call stage,5_1_global_route,4_2_clock_repair,global_route))
+$(eval $(call stage,5_1_global_route,4_2_clock_repair,global_route,,$(FLOW_ROOT)/flow/detour.tcl))
 $(eval $(call stage,5_2_detail_route,5_1_global_route,detail_route,$(ROUTE_THREADS)))
 # The repair on the routed database (5_3) runs only with ROUTED_REPAIR=1. In
 # run C10 its route stopped after 64 passes with 12,709 markers, most of them
@@ -148,7 +148,7 @@ $(eval $(call stage,6_final,6_1_fill,final))
 ROUTED_DB   := $(FLOW_BUILD)/5_2_detail_route.odb
 ROUTED_SPEF := $(FLOW_BUILD)/5_2_detail_route.slow.spef $(FLOW_BUILD)/5_2_detail_route.fast.spef
 
-ROUTED_REPAIR_SCRIPTS := $(FLOW_ROOT)/flow/routed_repair.tcl $(FLOW_ROOT)/flow/clock_balance.tcl
+ROUTED_REPAIR_SCRIPTS := $(FLOW_ROOT)/flow/routed_repair.tcl $(FLOW_ROOT)/flow/clock_balance.tcl $(FLOW_ROOT)/flow/detour.tcl
 
 $(FLOW_BUILD)/5_3_routed_repair.hash: $(ROUTED_DB) $(ROUTED_SPEF) $(ROUTED_REPAIR_SCRIPTS) $(STAGE_SCRIPTS) $(SDC) FORCE
 	$(call content_hash,$(ROUTED_DB) $(ROUTED_SPEF) $(ROUTED_REPAIR_SCRIPTS) $(STAGE_SCRIPTS) $(SDC) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(ROUTE_THREADS))

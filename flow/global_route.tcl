@@ -3,6 +3,7 @@
 #------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] detour.tcl]
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -69,8 +70,11 @@ proc repair_round {name timing} {
     unset_case_analysis [get_ports scan_mode]
     repair_design -slew_margin 20 -cap_margin 20
     set_case_analysis 0 [get_ports scan_mode]
+    # The setup margin covers the SRAM address paths, which the parasitics
+    # read back gave 0.09 ns better than extraction after the first route
+    # (run C10: -0.196 against -0.286 ns), and the diodes that follow.
     if {$timing} {
-        repair_timing -setup -setup_margin 0.05 -repair_tns 100
+        repair_timing -setup -setup_margin 0.2 -repair_tns 100
         repair_timing -hold -hold_margin 0.05
     }
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -91,6 +95,17 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 repair_round 1 1
 repair_round 2 1
 
+# Long nets that detour keep their slew through those rounds. Buffers go
+# along their global-route paths here, ahead of detailed routing: added
+# after it, in run C10, they stalled the router in the access channel.
+global_route -start_incremental
+detour_buffers 500
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental \
+    -congestion_report_file [file join $reports $::env(STAGE_NAME)_detours.rpt]
+repair_round 3 1
+
 #------------------------------------------------------------------------------
 # Antennas
 #------------------------------------------------------------------------------
@@ -104,7 +119,7 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 50
 # The diodes load nets that were just repaired: in run P9, 4,452 of the
 # 5,435 pins over the slew limit at ss_100C_1v60 were diode pins, up to 55
 # diodes on one net of a single load. One more round of slew repair follows.
-repair_round antennas 0
+repair_round antennas 1
 
 check_placement -verbose
 check_antennas -report_file [file join $reports $::env(STAGE_NAME)_antennas.rpt]

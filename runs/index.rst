@@ -175,6 +175,16 @@ macros as openroad reports it (design area and utilization over the core).
      - router 0 after the first route and its antenna round
      - see record
 
+   * - P11 fixes moved ahead of detailed routing
+     - ecf7b0c with the changes of the next commit, on C10's placement
+     - 5_2_detail_route with three antenna rounds; sign-off subset on it
+     - +0.083 / +4.760 / +16.048 (extracted route)
+     - 0
+     - +0.062 / +0.027 / +0.075 (extracted route)
+     - 0
+     - router 0
+     - n/a
+
 2. Records
 ==========
 
@@ -192,7 +202,8 @@ Each decisive run has a short record beside this table:
 - T1: t1_clock_structure.rst
 - T2: t2_route_repair.rst
 - P10: p10_route_repair_preview.rst
-- C10: c10_clean_build.rst
+- C10 and E2: c10_clean_build.rst
+- P11: p11_fixes_before_routing.rst
 - K1 and E1: e1_eco_on_p8.rst
 
 The main figures of the P8 build, against which the sign-off's record check

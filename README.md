@@ -34,6 +34,11 @@ The block is **not signed off**, and release 1.0 has not been made.
   `ROUTED_REPAIR=1` is given, and the fixes it held (second gate buffers,
   buffers along detoured nets, setup on the SRAM address paths, antenna
   rounds) are to move ahead of detailed routing.
+- Run P11 (the next commit's scripts, on C10's placement) moved those fixes
+  ahead of detailed routing. On its route the sign-off's slack (setup
+  +0.084 ns, hold +0.031 ns) and clocks checks passed, one antenna net was
+  left and 556 slew pins on diode pins of long nets; it was not filled or
+  signed off as a whole.
 - ECO level. The kit update and the ECO stages ran on C10's database in a
   copy of its build (run E2): 51 banned instances swapped, 202 buffers
   along detoured nets, 61 cells resized; its route stalled like C10's
