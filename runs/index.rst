@@ -176,7 +176,7 @@ macros as openroad reports it (design area and utilization over the core).
      - see record
 
    * - P11 fixes moved ahead of detailed routing
-     - ecf7b0c with the changes of the next commit, on C10's placement
+     - scripts of df66eca (working tree on ecf7b0c), on C10's placement
      - 5_2_detail_route with three antenna rounds; sign-off subset on it
      - +0.083 / +4.760 / +16.048 (extracted route)
      - 0

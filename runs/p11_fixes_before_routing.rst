@@ -7,8 +7,8 @@ Run P11: fixes moved ahead of detailed routing
 =================================================
 
 A working run, not a clean checkout: a clone of commit ecf7b0c with the
-changes below in its working tree (committed afterwards, with comments
-reworded, as the commit that adds this record), and a copy of run C10's
+changes below in its working tree (committed afterwards as df66eca, with
+two comments reworded), and a copy of run C10's
 flow folder, from which the stages up to 3_4_detail_place were kept (their
 hashes matched) and the later ones run again at the pinned thread counts,
 16:55 to 18:48.

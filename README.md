@@ -34,7 +34,7 @@ The block is **not signed off**, and release 1.0 has not been made.
   `ROUTED_REPAIR=1` is given, and the fixes it held (second gate buffers,
   buffers along detoured nets, setup on the SRAM address paths, antenna
   rounds) are to move ahead of detailed routing.
-- Run P11 (the next commit's scripts, on C10's placement) moved those fixes
+- Run P11 (the scripts of commit df66eca, on C10's placement) moved those fixes
   ahead of detailed routing. On its route the sign-off's slack (setup
   +0.084 ns, hold +0.031 ns) and clocks checks passed, one antenna net was
   left and 556 slew pins on diode pins of long nets; it was not filled or
