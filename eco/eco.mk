@@ -26,7 +26,7 @@ KIT_RULES_DIR  := $(PDK_ROOT)/sky130A/libs.tech/openlane
 KIT_LIBERTY    := $(addprefix $(CELL_LIB_DIR)/sky130_fd_sc_hd__,ss_100C_1v60.lib tt_025C_1v80.lib ff_n40C_1v95.lib)
 ECO_RULES       = $(ECO_KIT)/rules.openrcx.sky130A.$(1).calibre
 ECO_KIT_FILES  := $(ECO_KIT)/dont_use.txt $(ECO_KIT)/layer_rc.tcl $(foreach corner,max nom min,$(call ECO_RULES,$(corner)))
-ECO_SCRIPTS    := $(ECO_ROOT)/eco/setup.tcl $(ECO_ROOT)/flow/setup.tcl $(ECO_ROOT)/flow/detour.tcl
+ECO_SCRIPTS    := $(ECO_ROOT)/eco/setup.tcl $(ECO_ROOT)/flow/setup.tcl $(ECO_ROOT)/flow/detour.tcl $(ECO_ROOT)/flow/route_repair.tcl
 
 # Sessions read the updated rules in place of the kit's.
 ECO_ENV = FLOW_THREADS=$(ECO_THREADS) FLOW_BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) ECO_KIT=$(ECO_KIT) \
@@ -82,7 +82,7 @@ eco_script = $(ECO_ROOT)/eco/$(1).tcl
 $(eval $(call eco_stage,1_start,$(ECO_START_DB),$(call eco_script,start),$(ECO_START_SPEF_SLOW),$(ECO_START_SPEF_FAST)))
 $(eval $(call eco_stage,2_replace,$(ECO_BUILD)/1_start.odb,$(call eco_script,replace),$(START_SLOW),$(START_FAST),$(ECO_BUILD)/1_start.odb $(START_SLOW) $(START_FAST)))
 $(eval $(call eco_stage,3_repair,$(ECO_BUILD)/2_replace.odb,$(call eco_script,repair),$(START_SLOW),$(START_FAST),$(ECO_BUILD)/2_replace.odb $(START_SLOW) $(START_FAST)))
-$(eval $(call eco_stage,4_route,$(ECO_BUILD)/3_repair.odb,$(call eco_script,route),,,$(ECO_BUILD)/3_repair.odb,iterations $(ECO_ROUTE_ITERATIONS)))
+$(eval $(call eco_stage,4_route,$(ECO_BUILD)/3_repair.odb,$(call eco_script,route),,,$(ECO_BUILD)/3_repair.odb,iterations $(ECO_ROUTE_ITERATIONS) rounds $(ECO_ANTENNA_ROUNDS)))
 $(eval $(call eco_stage,5_antenna,$(ECO_BUILD)/4_route.odb,$(call eco_script,antenna),,,$(ECO_BUILD)/4_route.odb,iterations $(ECO_ROUTE_ITERATIONS) rounds $(ECO_ANTENNA_ROUNDS)))
 $(eval $(call eco_stage,6_fill,$(ECO_BUILD)/5_antenna.odb,$(ECO_ROOT)/flow/fill.tcl,,,$(ECO_BUILD)/5_antenna.odb))
 $(eval $(call eco_stage,eco_final,$(ECO_BUILD)/6_fill.odb,$(ECO_ROOT)/flow/final.tcl,,,$(ECO_BUILD)/6_fill.odb))

@@ -118,29 +118,8 @@ if {$::env(ECO_ROUTE_ITERATIONS) ne ""} {
     lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
 }
 
-# The router can stop with DRT-1231 (a pin without access point). The wires
-# of the nets named are removed and the router runs again, at most three
-# more times.
-set attempt 0
-while {[catch {tee -variable route_log [concat detailed_route $route_args]} message]} {
-    set pins [lsort -unique [lmap {match pin} [regexp -all -inline \
-        {DRT-1231\] Pin (\S+) does not have access point} $route_log] { set pin }]]
-    if {![llength $pins] || [incr attempt] > 3} {
-        error $message
-    }
-    foreach pin $pins {
-        set split [string last / $pin]
-        set inst  [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        if {$inst eq "NULL"} {
-            error "no instance for pin $pin"
-        }
-        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        dict set reroute [$net getName] $net
-    }
-    puts "route: attempt $attempt, wires of [llength $pins] nets with a pin without access removed: $pins"
+foreach net [detailed_route_retry $route_args] {
+    dict set reroute [$net getName] $net
 }
 puts "reroute: the block routed again, [dict size $reroute] of its nets with new or changed pins"
 
@@ -152,6 +131,37 @@ dict for {name net} $reroute {
     if {$flag ne "NULL"} {
         odb::dbProperty_destroy $flag
     }
+}
+
+#------------------------------------------------------------------------------
+# Antennas and repair in the route's session
+#------------------------------------------------------------------------------
+
+# The router converges on changes made in the session of its first route,
+# as the flow's antenna rounds do, and not in a session of its own: E4's
+# antenna round in a stage of its own stalled at 3,846 markers after 545
+# diodes. The diodes, and the sizing and buffers on extracted parasitics,
+# therefore follow here, as in the flow's detailed route.
+proc antenna_rounds {label rounds} {
+    for {set round 1} {$round <= $rounds && [check_antennas]} {incr round} {
+        puts "route: $label antenna round $round"
+        repair_antennas sky130_fd_sc_hd__diode_2
+        detailed_route_retry $::route_args
+    }
+}
+set ::route_args $route_args
+set ::reports $reports
+antenna_rounds first $::env(ECO_ANTENNA_ROUNDS)
+
+source [file join [file dirname [info script]] .. flow route_repair.tcl]
+if {[route_repair]} {
+    if {[report_banned $block repair]} {
+        error "route repair used a banned master"
+    }
+    detailed_route_retry $route_args
+    antenna_rounds repair $::env(ECO_ANTENNA_ROUNDS)
+    route_repair_extract after
+    route_repair_report "after the route"
 }
 
 write_db $::env(STAGE_OUTPUT)

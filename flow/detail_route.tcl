@@ -16,9 +16,9 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 set reports [file join $::env(FLOW_BUILD) reports]
-set route_args [list -verbose 1 \
+set ::route_args [list -verbose 1 \
     -output_drc [file join $reports $::env(STAGE_NAME)_drc.rpt] -drc_report_iter_step 10]
-detailed_route {*}$route_args
+detailed_route {*}$::route_args
 
 # Antennas left by the router get diodes in this session, in up to five
 # rounds: the router keeps the routes that it has, and its first three
@@ -26,10 +26,24 @@ detailed_route {*}$route_args
 # in 524, 81 and 2 diodes and left 36, 2 and 1 antenna nets, in 43 minutes
 # in all (C10, with one round: 34 nets left); the last net failed the
 # sign-off too, so two more rounds are allowed.
-for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
-    puts "detail_route: antenna round $round"
-    repair_antennas sky130_fd_sc_hd__diode_2
+proc antenna_rounds {label rounds} {
+    for {set round 1} {$round <= $rounds && [check_antennas]} {incr round} {
+        puts "detail_route: $label antenna round $round"
+        repair_antennas sky130_fd_sc_hd__diode_2
+        detailed_route {*}$::route_args
+    }
+}
+antenna_rounds first 5
+
+# Slew and setup left on the extracted route are repaired by resizing in
+# this session, and the router then runs again with its antenna rounds.
+set ::reports $reports
+source [file join [file dirname [info script]] route_repair.tcl]
+if {[route_repair]} {
     detailed_route {*}$route_args
+    antenna_rounds repair 5
+    route_repair_extract after
+    route_repair_report "after the route"
 }
 check_antennas -report_file [file join $reports $::env(STAGE_NAME)_antennas.rpt]
 
