@@ -51,6 +51,19 @@ proc route_repair_extract {name} {
 
 # Pins whose slew at the slow corner is over the target, grouped by the
 # instance that drives their net. Clock nets are left to the clock stages.
+# A cell with a pin on a clock net (registers, clock gates, the tree) keeps
+# its master: resizing it would reroute a clock net, and the register skew
+# of run C11 is within 2 ps of its limit (plan, section 11.1).
+proc route_repair_on_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc route_repair_slew_drivers {target} {
     set drivers {}
     foreach pin [get_pins -hierarchical *] {
@@ -68,6 +81,9 @@ proc route_repair_slew_drivers {target} {
         }
         set driver [$db_net getFirstOutput]
         if {$driver eq "NULL"} {
+            continue
+        }
+        if {[route_repair_on_clock [$driver getInst]]} {
             continue
         }
         set inst [[$driver getInst] getName]
@@ -187,7 +203,11 @@ proc route_repair_setup {margin hold_margin} {
                 if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
                     continue
                 }
-                lappend insts [get_full_name [get_cells -of_objects $pin]]
+                set cell [get_cells -of_objects $pin]
+                if {[route_repair_on_clock [sta::sta_to_db_inst $cell]]} {
+                    continue
+                }
+                lappend insts [get_full_name $cell]
             }
             foreach inst [lsort -unique $insts] {
                 set slack [route_repair_endpoint_slack $endpoint]
@@ -424,5 +444,29 @@ proc route_repair {} {
     }
     puts "route_repair: $moved of [llength $changed] resized and new instances moved"
     check_placement -verbose
+
+    # Every net on a resized, moved or new cell loses its wires and is
+    # routed again from its guides: the router keeps the wires that it
+    # finds, and in run C12 ten nets whose pins had moved or changed shape
+    # kept wires that no longer reached them (DRT-0206, checkConnectivity).
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            if {[$net getSigType] eq "CLOCK"} {
+                error "route_repair: clock net [$net getName] on a changed cell"
+            }
+            dict set nets [$net getName] $net
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "route_repair: wires of [dict size $nets] nets removed"
     return 1
 }
