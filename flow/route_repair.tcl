@@ -26,31 +26,35 @@ set ::route_repair_slew_margin 0.10
 set ::route_repair_setup_margin 0.05
 set ::route_repair_hold_margin 0.02
 
-# Extraction at both corners in this session, written to SPEF and read back
-# into the timer.
+# Extraction at both corners, each in a session of its own on a copy of
+# this database, read back into the timer. Extraction in this session would
+# rewrite the routes that it measures (odb::orderWires, OpenROAD issue
+# 11471): in run C12 the router then stopped on DRT-0206 and, on a database
+# written after it, on DRT-1010 (non-orthogonal wires).
+set ::route_repair_dir [file dirname [file normalize [info script]]]
 proc route_repair_extract {name} {
-    set spef {}
-    foreach corner {slow fast} rules [list $::env(SLOW_RC_RULES) $::env(FAST_RC_RULES)] {
-        if {![info exists ::route_repair_corner_defined]} {
-            define_process_corner -ext_model_index 0 route_repair
-            set ::route_repair_corner_defined 1
-        }
-        extract_parasitics -ext_model_file $rules
-        set file [file join $::reports $::env(STAGE_NAME)_${name}_$corner.spef]
-        write_spef $file
-        if {![file readable $file]} {
-            error "route_repair: no SPEF written for $corner at $file"
-        }
-        dict set spef $corner $file
+    set base [file join $::reports $::env(STAGE_NAME)_$name]
+    write_db $base.odb
+    set threads [expr {max(1, $::env(FLOW_THREADS) / 2)}]
+    set commands {}
+    foreach corner {slow fast} {
+        lappend commands "STAGE_INPUT=$base.odb STAGE_OUTPUT=${base}_$corner.spef\
+            STAGE_NAME=$::env(STAGE_NAME)_${name}_$corner EXTRACT_CORNER=$corner\
+            FLOW_THREADS=$threads openroad -exit -no_init -threads $threads\
+            $::route_repair_dir/extract.tcl > ${base}_$corner.log 2>&1"
     }
-    dict for {corner file} $spef {
-        read_spef -corner $corner $file
-        file delete $file
+    exec -ignorestderr sh -c "[lindex $commands 0] & slow=\$!; [lindex $commands 1] & fast=\$!;\
+        wait \$slow || exit 1; wait \$fast || exit 1"
+    foreach corner {slow fast} {
+        if {![file readable ${base}_$corner.spef]} {
+            error "route_repair: no SPEF written for $corner at ${base}_$corner.spef"
+        }
+        read_spef -corner $corner ${base}_$corner.spef
+        file delete ${base}_$corner.spef
     }
+    file delete $base.odb
 }
 
-# Pins whose slew at the slow corner is over the target, grouped by the
-# instance that drives their net. Clock nets are left to the clock stages.
 # A cell with a pin on a clock net (registers, clock gates, the tree) keeps
 # its master: resizing it would reroute a clock net, and the register skew
 # of run C11 is within 2 ps of its limit (plan, section 11.1).
