@@ -18,7 +18,8 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 set reports [file join $::env(FLOW_BUILD) reports]
 set ::route_args [list -verbose 1 \
     -output_drc [file join $reports $::env(STAGE_NAME)_drc.rpt] -drc_report_iter_step 10]
-detailed_route {*}$::route_args
+source [file join [file dirname [info script]] route_retry.tcl]
+detailed_route_retry $::route_args
 
 # Antennas left by the router get diodes in this session, in up to five
 # rounds: the router keeps the routes that it has, and its first three
@@ -30,7 +31,7 @@ proc antenna_rounds {label rounds} {
     for {set round 1} {$round <= $rounds && [check_antennas]} {incr round} {
         puts "detail_route: $label antenna round $round"
         repair_antennas sky130_fd_sc_hd__diode_2
-        detailed_route {*}$::route_args
+        detailed_route_retry $::route_args
     }
 }
 antenna_rounds first 5
@@ -40,7 +41,7 @@ antenna_rounds first 5
 set ::reports $reports
 source [file join [file dirname [info script]] route_repair.tcl]
 if {[route_repair]} {
-    detailed_route {*}$route_args
+    detailed_route_retry $::route_args
     antenna_rounds repair 5
     route_repair_extract after
     route_repair_report "after the route"
