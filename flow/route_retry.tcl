@@ -17,9 +17,12 @@ proc detailed_route_retry {route_args} {
         }
         foreach pin $pins {
             set split [string last / $pin]
-            # The message escapes the brackets of hierarchical names
-            set name  [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]
+            # The name as the message gives it, else without its escapes
+            set name  [string range $pin 0 [expr {$split - 1}]]
             set inst  [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map [list "\\" ""] $name]]
+            }
             if {$inst eq "NULL"} {
                 error "no instance for pin $pin"
             }
