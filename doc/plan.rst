@@ -697,6 +697,48 @@ wires for the new routes. The ECO therefore routes the whole block again
 from its placement, with the flow's global route, detailed route and
 antenna rounds, and keeps every cell but the new and resized ones in place.
 
+The router converges on changes made in the session of its first route (its
+antenna rounds put in hundreds of diodes and end at 0 markers), while every
+route of a routed database in a session of its own stalled (C10's routed
+repair, E2, E3, and E4's antenna stage). What the extracted route leaves is
+therefore repaired in the router's session, after its antenna rounds
+(``flow/route_repair.tcl``):
+
+1. Both corners are extracted, each in a session of its own on a written
+   copy of the database, and read back into the timer. Extraction in the
+   route's session rewrites the routes that it measures (odb::orderWires),
+   and the router then stopped on them (run C12, trial T3).
+2. Each driver of a net with a pin over 0.675 ns at ss (the 0.75 ns limit
+   less 10%) takes the weakest stronger cell of its family that brings the
+   net under that figure, or the one that gives the least slew. Cells with
+   a pin on a clock net (registers, gates, the tree) keep their masters, so
+   that no clock net is routed again: the register skew is within 2 ps of
+   its limit (section 11.1).
+3. Cells on paths under 0.05 ns of setup take their next stronger size, one
+   at a time, where that raises the path's slack without lowering the worst
+   setup slack or the worst hold slack below its value before or 0.02 ns.
+   The resizer's own setup repair is not used: in a session without a
+   global route it crashes on its first resize (GlobalRouter::addDirtyNet).
+4. A net still over 0.75 ns (a register's output, or a net that sizing
+   could not bring under) is split by one buffer halfway along its guide
+   path from the driver to its load of worst slew, and each load joins the
+   nearer of the driver and the buffer along the guides. The new net takes
+   a copy of the guides of the net that it was split from.
+5. Only resized and new cells are legalized. Every net on a resized, moved
+   or new cell loses its wires (the router keeps the wires it finds, and in
+   run C12 ten such nets kept wires that no longer reached their pins), and
+   the router runs again in the same session, with up to five more antenna
+   rounds.
+
+On C11's route (its 5_2 database, trial T3) the stage found 56 slew pins
+over 0.75 ns and setup +0.0017 ns, resized 25 cells, split two nets and
+removed the wires of 61 nets, and its timer then read 0 slew pins, setup
++0.099 ns and hold +0.027 ns (unchanged). One split net is a buf_12 (buf_16
+after step 2, 0.791 ns) with two branches of about 450 um, whose guides
+detour east; its miss is on the branch that the flow's detour buffers,
+which follow the farther load, leave alone. The ECO's route stage makes the
+same repair after its antenna rounds.
+
 10. Power grid
 ==============
 

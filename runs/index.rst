@@ -204,6 +204,25 @@ macros as openroad reports it (design area and utilization over the core).
      - 0
      - 0 (kit deck), router 0
      - 46.5%, 6,699,117 um2 die
+   * - C12 clean checkout with the route-session repair
+     - 9d286f0
+     - stopped in 5_2_detail_route: the route after the repair ended on
+       DRT-0206 (see record)
+     - before the repair as C11; +0.099 in the repair's own timing
+     - n/a
+     - +0.027 (repair's own timing)
+     - 0
+     - n/a
+     - n/a
+   * - T3 route-session repair on C11's route, own session (trial)
+     - scripts of c34dd51 on C11's 5_2 database
+     - 5_2 written with 708 router markers; not signed off
+     - +0.120 / +4.777 / +15.974 (extracted route)
+     - 0
+     - +0.061 / +0.027 / +0.096 (extracted route)
+     - 0
+     - router 708
+     - n/a
 
 2. Records
 ==========
@@ -228,6 +247,8 @@ Each decisive run has a short record beside this table:
 - C11: c11_clean_build.rst
 - E4: e4_eco.rst
 - K1 and E1: e1_eco_on_p8.rst
+- C12 and T3: c12_clean_build.rst
+- E5: e5_eco.rst
 
 The main figures of the latest recorded run (C11's frozen level), against
 which the sign-off's record check compares later runs, are in signoff.csv. The sign-off command writes that

@@ -33,9 +33,19 @@ The block is **not signed off**, and release 1.0 has not been made.
   on the route 556 to 57, antenna nets 1 to 0), two gate buffers per clock
   gate and setup repaired with 0.2 ns in hand at global route (run P11),
   and up to five antenna rounds in the router's session.
-- No stage repairs the extracted route: the repair on the routed database
-  (stage 5_3, `ROUTED_REPAIR=1`) stalled in C10 and was not run to its end
-  in trial P13, so fill starts from the detailed route.
+- The repair on the extracted route now runs in the router's own session,
+  after its antenna rounds (`flow/route_repair.tcl`, plan section 9.7):
+  sizing of drivers and setup paths, one buffer on a net that sizing
+  cannot bring under the slew limit, then the router again. On C11's route
+  it takes the 56 slew pins to 0 and setup to +0.12 ns (trial T3). Its
+  clean run C12 (commit 9d286f0) stopped in that second route on DRT-0206:
+  nets on moved and resized cells kept wires that no longer reached their
+  pins, and the extraction in the session rewrites the routes it measures.
+  Both are fixed (commit c34dd51), not yet in a clean run. A route of a
+  routed database in a session of its own does not converge (T3: 708
+  markers, as in C10, E2, E3 and E4), so the repair has no stage of its
+  own; the old stage 5_3 (`ROUTED_REPAIR=1`) stays off (record
+  runs/c12_clean_build.rst).
 - ECO level. Routed in place among the kept wires, the ECO's changed nets
   did not converge (E2 on C10's database, E3 on C11's: 2,119 shorts after
   64 passes), so the ECO now routes the whole block again from its
