@@ -194,12 +194,18 @@ proc route_repair_setup {margin hold_margin} {
         if {![llength $ends]} {
             break
         }
-        set endpoints [lmap end $ends { get_property $end endpoint }]
+        # Each path's endpoint and output pins are read at once: a search
+        # frees the paths of the one before (run E5 aborted in
+        # sta::Path::prevArc on the second path after a resize).
+        set found {}
+        foreach end $ends {
+            lappend found [get_property $end endpoint] \
+                [lmap point [get_property $end points] { get_property $point pin }]
+        }
         set changed 0
-        foreach end $ends endpoint $endpoints {
+        foreach {endpoint pins} $found {
             set insts {}
-            foreach point [get_property $end points] {
-                set pin [get_property $point pin]
+            foreach pin $pins {
                 if {[get_property $pin direction] ne "output"} {
                     continue
                 }

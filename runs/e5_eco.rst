@@ -46,12 +46,51 @@ Round  Antenna nets     Diodes   Router
 =====  ===============  =======  ==========================================
 1      413              545      5,208 markers after the first pass, 0
                                  after the 23rd (about 1 h)
-2      32               60       2,056 after the first pass, then 779, 543,
-                                 218, 67, 56 ...
+2      32               60       2,056 after the first pass, 0 after the
+                                 last
+3      3                not read 151 after the first pass, 0 after the
+                                 last
+4      1                not read 75 after the first pass, 0 after the
+                                 last; 0 antenna nets after it
 =====  ===============  =======  ==========================================
 
 E4 ran its first round in a stage of its own, on the same 413 nets and 545
 diodes, and stalled at 3,846 markers. In the route's session the same
-round converged to 0, as the flow's rounds do.
+round converged to 0, as the flow's rounds do, and four rounds left no
+antenna net (E4's ECO level: 413).
 
-RESULT_E5
+4. The repair, and where E5 stopped
+===================================
+
+The repair in the session read, on its own extraction of that route with
+the updated rules: 234 slew pins over 0.75 ns at ss (E4's sign-off: 230),
+setup WNS -0.0463 ns (E4's sign-off: -0.051 ns), hold WNS +0.0273 ns. It
+found 76 drivers of nets over 0.675 ns, and its setup step sized two
+buffers of bank 7 (place17231 and place17234, buf_4 to buf_6; the worst
+path from -0.0114 to +0.1322 ns). On the next path the session aborted in
+sta::Path::prevArc: the step read a path found before its last search,
+and a search frees the paths of the one before. The stage wrote no
+database. Because ``make eco`` had failed, the sign-off that followed in
+the trial's script found no ECO database and reported errors, and
+``make eco-checks`` began the route stage again; it was stopped at 07:12.
+
+The setup step now reads each path's endpoint and pins at once (the
+commit of this record). Run on C11's route in a session of its own it
+gives the same figures as before (25 cells resized, 2 nets split, setup
++0.0989 ns, hold +0.0273 ns), but that route has one path under the
+margin; the case of several paths, which aborted E5, has not been run
+again. E5 gave no ECO
+database, no sign-off and no views; the ECO level's latest sign-off is
+still E4's.
+
+5. What is left
+===============
+
+The ECO's route stage now routes the block, converges its antenna rounds
+in its own session (E5: 413, 32, 3 and 1 nets, each round to 0 markers)
+and repairs what the extracted route leaves. What was not seen: the
+repair's sizing and splitting on the ECO route to its end, the router
+after it, fill, the ECO-level sign-off and the hand-off views of the ECO
+level. The whole-block route takes about 1 h 25 with 10 threads and the
+antenna rounds about 1 h 55 with 5, so the ECO alone needs about three
+hours after the frozen database.
