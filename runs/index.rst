@@ -223,6 +223,17 @@ macros as openroad reports it (design area and utilization over the core).
      - 0
      - router 708
      - n/a
+   * - E5 ECO antenna rounds and repair in the route's session (trial)
+     - 9d286f0, its route stage reading the repair of c34dd51, on C11's
+       database
+     - 4_route: whole-block route and four antenna rounds to 0 antenna
+       nets; its repair aborted, no database (see record)
+     - -0.046 ns before the repair (stage's extraction, new rules)
+     - n/a
+     - +0.027 (stage's extraction)
+     - 0
+     - router 0 before the repair
+     - n/a
 
 2. Records
 ==========

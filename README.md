@@ -57,7 +57,12 @@ The block is **not signed off**, and release 1.0 has not been made.
   pins at ss and -0.051 ns of setup on one SRAM address path: the repair
   ran before the new route of the whole block. Its sign-off fails on
   antenna, electrical and slack; the frozen comparison passes (record
-  runs/e4_eco.rst). No views of the ECO level were written.
+  runs/e4_eco.rst). No views of the ECO level were written. The ECO's
+  route stage now makes its antenna rounds and the route-session repair in
+  its own session: in trial E5 (C11's database) four rounds took the 413
+  antenna nets to 0, each to 0 markers; its repair then aborted on a
+  stale timing path (fixed, commit 15bef60), so E5 left no ECO database
+  and E4 is still the ECO level's latest sign-off (record runs/e5_eco.rst).
 - The RTL is frozen at commit b63615c (plan, section 13).
 
 The targets are compared with the measured results in the following table.
