@@ -18,9 +18,10 @@
 source [file join [file dirname [info script]] detour.tcl]
 
 # Margins against the sign-off's extraction and the reroute of the resized
-# cells: the slew target is 10% under the limit, the setup margin 0.05 ns,
-# and no sizing takes hold below 0.02 ns or below its value before (this
-# stage's extraction of run C11's route gave 0.027 ns, its sign-off 0.032).
+# cells: the slew target of sizing and buffers is 10% under the limit, the
+# setup margin 0.05 ns, and no sizing takes hold below 0.02 ns or below its
+# value before (this stage's extraction of run C11's route gave 0.027 ns,
+# its sign-off 0.032).
 set ::route_repair_slew_limit  0.75
 set ::route_repair_slew_margin 0.10
 set ::route_repair_setup_margin 0.05
@@ -404,8 +405,12 @@ proc route_repair {} {
 
     route_repair_setup $::route_repair_setup_margin $::route_repair_hold_margin
 
-    # What sizing could not bring under the limit itself
-    set buffers [route_repair_split $::route_repair_slew_limit]
+    # What sizing could not bring under the target: split at the same 10%
+    # margin, since in run C13 a net that sizing had left at 0.749 ns (its
+    # driver a clkbuf_16, the largest) read 0.7509 ns in the sign-off's
+    # extraction after the reroute, and split only above the limit, it
+    # kept its wire
+    set buffers [route_repair_split $target]
 
     set changed {}
     set added 0
