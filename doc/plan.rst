@@ -719,7 +719,7 @@ therefore repaired in the router's session, after its antenna rounds
    setup slack or the worst hold slack below its value before or 0.02 ns.
    The resizer's own setup repair is not used: in a session without a
    global route it crashes on its first resize (GlobalRouter::addDirtyNet).
-4. A net still over 0.75 ns (a register's output, or a net that sizing
+4. A net still over 0.675 ns (a register's output, or a net that sizing
    could not bring under) is split by one buffer halfway along its guide
    path from the driver to its load of worst slew, and each load joins the
    nearer of the driver and the buffer along the guides. The new net takes
@@ -738,6 +738,18 @@ after step 2, 0.791 ns) with two branches of about 450 um, whose guides
 detour east; its miss is on the branch that the flow's detour buffers,
 which follow the farther load, leave alone. The ECO's route stage makes the
 same repair after its antenna rounds.
+
+Run C13 (clean checkout of 8888247) made that repair in its route's
+session: the same 25 cells and two buffers, the wires of 61 nets removed,
+the router at 0 markers after six passes (6 min 41), and after the route
+0 slew pins, setup +0.095 ns and hold +0.027 ns on the stage's extraction.
+Its sign-off then read one pin at 0.7509 ns, on a net that the stage had
+read at 0.749 ns and left alone (a clkbuf_16 driver, already the largest;
+the split then took only nets over the limit itself). Step 4 therefore
+uses the same 0.675 ns target as step 2 (commit fce1e75): on C11's route
+it adds 67 buffers instead of 2, most on register outputs that reach the
+scan input of a register in the next channel, and removes the wires of
+188 nets (trial T4).
 
 10. Power grid
 ==============

@@ -234,6 +234,26 @@ macros as openroad reports it (design area and utilization over the core).
      - 0
      - router 0 before the repair
      - n/a
+   * - C13 clean checkout, repair in the route's session
+     - 8888247
+     - whole sign-off and own checks: SIGNOFF FAIL on one slew pin
+       (0.7509 ns against 0.75); 27 checks pass
+     - +0.092 at ss (sign-off, all clocks)
+     - 0
+     - +0.032 at ff (sign-off)
+     - 0
+     - 0 (kit deck), router 0
+     - 46.5%, 6,699,117 um2 die
+   * - T4 repair of fce1e75 on C11's route, repair only (trial)
+     - scripts of fce1e75 on C11's 5_2 database
+     - repair only: 25 resized, 67 buffers, 188 nets' wires removed; no
+       route
+     - +0.099 (repair's own timing)
+     - n/a
+     - +0.027 (repair's own timing)
+     - 0
+     - n/a
+     - n/a
 
 2. Records
 ==========
@@ -260,7 +280,8 @@ Each decisive run has a short record beside this table:
 - K1 and E1: e1_eco_on_p8.rst
 - C12 and T3: c12_clean_build.rst
 - E5: e5_eco.rst
+- C13, E6 and T4: c13_clean_build.rst
 
-The main figures of the latest recorded run (C11's frozen level), against
+The main figures of the latest recorded run (C13's frozen level), against
 which the sign-off's record check compares later runs, are in signoff.csv. The sign-off command writes that
 file in a run with ``--record``.

@@ -19,58 +19,44 @@ keep-out in the north-east corner.
 
 The block is **not signed off**, and release 1.0 has not been made.
 
-- Frozen level. Run C11 (commit f4be826) built the block from a clean
-  checkout, uninterrupted, and ran the whole sign-off and every own check:
-  SIGNOFF FAIL with 26 checks passing (DRC, LVS, antenna, clocks, routing,
-  IR drop, power, equivalence, crossings, the bench on the routed netlist,
-  coverage, mutants among them) and two failing: slack, by 0.0001 ns on one
-  register-port path at ss_100C_1v60, and electrical, 57 slew pins at
-  ss_100C_1v60 (worst 0.891 ns against 0.75) on about ten nets with weak
-  drivers. Every own check passes. Both misses stand in `signoff/pending`
-  with their figures and causes (record runs/c11_clean_build.rst).
-- What decided C11: buffers every 500 um along every net whose global route
-  is 800 um or longer, ahead of the antenna diodes (run P12: diode slew pins
-  on the route 556 to 57, antenna nets 1 to 0), two gate buffers per clock
-  gate and setup repaired with 0.2 ns in hand at global route (run P11),
-  and up to five antenna rounds in the router's session.
-- The repair on the extracted route now runs in the router's own session,
-  after its antenna rounds (`flow/route_repair.tcl`, plan section 9.7):
-  sizing of drivers and setup paths, one buffer on a net that sizing
-  cannot bring under the slew limit, then the router again. On C11's route
-  it takes the 56 slew pins to 0 and setup to +0.12 ns (trial T3). Its
-  clean run C12 (commit 9d286f0) stopped in that second route on DRT-0206:
-  nets on moved and resized cells kept wires that no longer reached their
-  pins, and the extraction in the session rewrites the routes it measures.
-  Both are fixed (commit c34dd51), not yet in a clean run. A route of a
-  routed database in a session of its own does not converge (T3: 708
-  markers, as in C10, E2, E3 and E4), so the repair has no stage of its
-  own; the old stage 5_3 (`ROUTED_REPAIR=1`) stays off (record
-  runs/c12_clean_build.rst).
-- ECO level. Routed in place among the kept wires, the ECO's changed nets
-  did not converge (E2 on C10's database, E3 on C11's: 2,119 shorts after
-  64 passes), so the ECO now routes the whole block again from its
-  placement (commit d316e5b). Run E4 ran it on C11's database: 55 banned
-  instances swapped (none left), 24 buffers added and 42 cells resized,
-  the block routed again to 0 markers. Its antenna round, in a session of
-  its own, stalled like the in-place routes and was left out
-  (`ECO_ANTENNA_ROUNDS=0`), so the ECO level has 413 antenna nets, 230 slew
-  pins at ss and -0.051 ns of setup on one SRAM address path: the repair
-  ran before the new route of the whole block. Its sign-off fails on
-  antenna, electrical and slack; the frozen comparison passes (record
-  runs/e4_eco.rst). No views of the ECO level were written. The ECO's
-  route stage now makes its antenna rounds and the route-session repair in
-  its own session: in trial E5 (C11's database) four rounds took the 413
-  antenna nets to 0, each to 0 markers; its repair then aborted on a
-  stale timing path (fixed, commit 15bef60), so E5 left no ECO database
-  and E4 is still the ECO level's latest sign-off (record runs/e5_eco.rst).
+- Frozen level. Run C13 (commit 8888247) built the block from a clean
+  checkout, uninterrupted, and ran the whole sign-off and the own checks:
+  SIGNOFF FAIL with 27 checks passing (slack, clocks, DRC, LVS, antenna,
+  routing, IR drop, power, equivalence, crossings, the bench on the routed
+  netlist, coverage, mutants among them) and one failing: electrical, one
+  pin at ss_100C_1v60, detour_buf_347/A at 0.7509 ns against 0.75. Setup
+  is +0.092 ns at ss, hold +0.032 ns at ff. The miss stands in
+  `signoff/pending` (record runs/c13_clean_build.rst).
+- What decided C13: the repair on the extracted route in the router's own
+  session (`flow/route_repair.tcl`, plan section 9.7), after the antenna
+  rounds: it took C11's 56 slew pins to 0 and its setup from +0.002 to
+  +0.095 ns in its own extraction, and the router converged on it in six
+  passes. Its buffer step took only nets over the limit itself, and the
+  one pin over is on a net that it had read at 0.749 ns. The step now
+  takes every net over its 0.675 ns target (commit fce1e75); a clean run
+  of that commit (C14) is under way.
+- Before C13: run C11 (f4be826) failed by 0.0001 ns of setup and 57 slew
+  pins; C12 (9d286f0) stopped in the route after the repair (DRT-0206).
+- ECO level. The ECO routes the whole block again from its placement,
+  since routes among kept wires did not converge (E2, E3). Run E4, on C11's
+  database, is its latest sign-off: 55 banned instances swapped (none
+  left), 24 buffers added and 42 cells resized, the block routed to 0
+  markers, but 413 antenna nets, 230 slew pins at ss and -0.051 ns of
+  setup on one SRAM address path, since its repair came before the new
+  route and its antenna round was left out (record runs/e4_eco.rst). The
+  ECO's route stage now makes the antenna rounds and the route-session
+  repair in its own session: in trial E5 four rounds took the 413 antenna
+  nets to 0; its repair then aborted on a stale timing path (fixed,
+  commit 15bef60; record runs/e5_eco.rst). The ECO branch of C13 runs
+  that stage on C13's database. No views of the ECO level were written.
 - The RTL is frozen at commit b63615c (plan, section 13).
 
 The targets are compared with the measured results in the following table.
-The frozen level's figures come from C11's whole sign-off run and own
-checks (commit f4be826); the ECO level's from run E4 (commit d316e5b on
+The frozen level's figures come from C13's whole sign-off run and own
+checks (commit 8888247); the ECO level's from run E4 (commit d316e5b on
 C11's database) where one is given.
 
-| Target | Limit | Frozen level (C11) | ECO level |
+| Target | Limit | Frozen level (C13) | ECO level |
 |---|---|---|---|
 | Bench, all runs | pass | 14 of 14 items, RTL and routed netlist; gatesim 18 of 18 | 14 of 14; gatesim 18 of 18 (E4) |
 | Line and branch coverage | 90% | 99.8% lines, 96.6% branches | passes (E4) |
@@ -78,20 +64,20 @@ C11's database) where one is given.
 | Synthesized size | at most 1.5 x 74,000 | 59,189 cells, passes | same netlist |
 | Die area | at most 6,700,000 um2 | 3,266.46 x 2,050.88 um, 6,699,117 um2 | unchanged |
 | Global-route overflow | 0 | 0 | 0 (E4) |
-| Sign-off setup, ss | at least 0 | -0.000101 ns on 1 endpoint (TNS -0.000101 ns) | -0.051 ns on 1 endpoint (E4) |
+| Sign-off setup, ss | at least 0 | +0.092 ns (TNS 0) | -0.051 ns on 1 endpoint (E4) |
 | Sign-off hold, ff | at least 0 | +0.032 ns | +0.029 ns (E4) |
 | Port registers from the mean | 0.5 ns | 0.351 ns clk_core at ss | 0.419 ns (E4) |
 | Clock-pin slew, tt | 150 ps | 142 ps, no pin over | 149 ps, no pin over (E4) |
 | clk_core register skew, ss / ff | 0.625 ns | 0.623 / 0.204 ns | 0.757 / 0.232 ns, over at ss (E4, ECO timing report; not an ECO-level check) |
-| clk_core mean insertion, ss / ff | 5.7 / 2.1 ns (plan 11.2) | 5.133 / 1.903 ns | 5.295 / 1.960 ns (E4) |
+| clk_core mean insertion, ss / ff | 5.7 / 2.1 ns (plan 11.2) | 5.132 / 1.903 ns | 5.295 / 1.960 ns (E4) |
 | SRAM clock pins from the register mean | 0.5 ns | -0.327 to +0.173 ns at ss | not read |
-| Slew and load, ss | none over | 57 slew pins (0 at tt and ff); no load pin | 230 slew pins (3 at tt); no load pin (E4) |
+| Slew and load, ss | none over | 1 slew pin, 0.7509 ns (0 at tt and ff); no load pin | 230 slew pins (3 at tt); no load pin (E4) |
 | Antenna | none | 0 nets | 413 nets, no antenna round (E4) |
 | DRC (kit deck), router markers | 0 | 0; router 0 | 0; router 0 (E4) |
 | LVS | clean | clean | clean (E4) |
 | Static IR drop | 3% | 0.051% VPWR, 0.035% VGND | passes (E4) |
 | Hold-buffer share | under 8% | 0.03% (20 buffers) | not run |
-| Detailed route | about 1 h | 1 h 44 in all with three antenna rounds, the cores shared with two other runs (P11 alone: 58 min first route) | 1 h 23 for the whole block, no antenna round (E4) |
+| Detailed route | about 1 h | 2 h 16 in all: first route, three antenna rounds, the repair and its route (6 min 41), the cores shared with another run (P11 alone: 58 min first route) | 1 h 23 for the whole block, no antenna round (E4) |
 
 Timing figures are the sign-off's worst path at the corner named. The SRAM
 has only a typical timing model, so every figure that includes an SRAM arc
