@@ -751,6 +751,17 @@ it adds 67 buffers instead of 2, most on register outputs that reach the
 scan input of a register in the next channel, and removes the wires of
 188 nets (trial T4).
 
+The ECO's first repair in its route's session (the ECO branch of run C13,
+record c13_clean_build.rst) read 236 slew pins and setup -0.053 ns, resized
+57 cells and buffered 30 nets, and its router converged; but its extracted
+route then read 4 slew pins and setup -0.080 ns: the buffers and resized
+cells were routed, and what the repair had estimated changed. The repair
+and the router therefore run again while the extracted route misses a
+limit (a slew or load pin over, setup or hold under 0), up to three
+times, each time after the route's antenna rounds and an extraction. A
+route that meets the limits after the first repair, as C14's did, ends
+there, so the frozen level's database is unchanged by the rounds.
+
 10. Power grid
 ==============
 

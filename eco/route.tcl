@@ -154,15 +154,12 @@ set ::reports $reports
 antenna_rounds first $::env(ECO_ANTENNA_ROUNDS)
 
 source [file join [file dirname [info script]] .. flow route_repair.tcl]
-if {[route_repair]} {
-    if {[report_banned $block repair]} {
+proc check_repair_masters {} {
+    if {[report_banned [ord::get_db_block] repair]} {
         error "route repair used a banned master"
     }
-    detailed_route_retry $route_args
-    antenna_rounds repair $::env(ECO_ANTENNA_ROUNDS)
-    route_repair_extract after
-    route_repair_report "after the route"
 }
+route_repair_rounds 3 $::env(ECO_ANTENNA_ROUNDS) check_repair_masters
 
 write_db $::env(STAGE_OUTPUT)
 
