@@ -143,9 +143,51 @@ as C13.
 Run C14 is ``make signoff JOBS=8`` of a clean clone of fce1e75 in a new,
 empty folder, started at 11:05 (record c14_clean_build.rst when it ends).
 
-7. What is left
+7. Run E7: C13's ECO branch
+===========================
+
+``make signoff`` started the ECO (``make eco``, scripts of 8888247,
+ECO_THREADS 10) on C13's final database at 10:45; from 11:05 it ran at a
+lower priority (nice 10) beside C14. E7 is that branch:
+
+- stages 1 to 3 as E4 and E5: 55 banned instances (34 clkinv_1, 20
+  dlygate4sd3_1, 1 clkbuf_1), none left after the swap; 12 buffers along 4
+  nets and 37 cells resized on the frozen route's extraction under the new
+  rules (setup +0.082 ns in that view);
+- 4_route, 3 h 16 in all: 45 cells moved when legalized, 267 nets with new
+  or changed pins, the wires of all 73,512 nets removed and the block
+  routed again; five antenna rounds in the route's session with 455, 46,
+  9, 2 and 1 antenna nets before them, each round to 0 markers;
+- the repair in the same session: 236 slew pins, setup -0.0530 ns and hold
+  +0.0276 ns before; 57 cells resized, 30 buffers on nets over 0.75 ns
+  (the split of 8888247); 18 slew pins still over and setup +0.0510 ns in
+  its estimate; wires of 210 nets removed; the router converged (89
+  markers after its first pass, 0 at the end), one antenna round (2
+  nets); after the route 4 slew pins and setup -0.0796 ns on its
+  extraction.
+
+The ECO level's sign-off (``signoff run signoff/carport_seq_eco.toml``):
+antenna (0 nets), frozen (5 of 5: outline, pins, pin order, ports and
+logic against C13's database), clocks, corners (15 of 15), LVS and the
+rest pass; two checks fail:
+
+- electrical: 4 slew pins at ss_100C_1v60, worst 0.7551 ns (against 0.75)
+  at ANTENNA_393/DIODE and the SCD pin of bank 7's channel 14 step[2];
+- slack: setup -0.080 ns at func ss_100C_1v60 on 1 endpoint, bank 7's run
+  register to its SRAM's addr0[4], the path that E4 missed by 0.051 ns.
+
+DRC (kit deck) 0 markers in 2,628 s; hold +0.029 ns at ff; port skew
+0.398 ns clk_core at ss; clock-pin slew at tt 149 ps. ``make eco-checks``
+passed: no banned master in the ECO netlist; macro places, keep-out and
+power-grid shapes unchanged against C13's database; both bad cases
+failed as expected. The cause of both misses is one repair round: the repair
+estimated +0.051 ns and routed its buffers and resized cells, and the
+route then read -0.080 ns. The repair now runs again while the extracted
+route misses a limit (commit 9f7abdb, not yet run).
+
+8. What is left
 ===============
 
-The frozen level's only miss is the one slew pin, in signoff/pending with
-its figure. C13's ECO branch started at 10:45 from this database (the
-ECO's figures are in its own record when it ends).
+The frozen level's only miss in C13 was the one slew pin; C14's record
+gives the run of its fix. The ECO level's misses of E7 are in
+signoff/pending with their figures.

@@ -254,6 +254,25 @@ macros as openroad reports it (design area and utilization over the core).
      - 0
      - n/a
      - n/a
+   * - C14 clean checkout, buffers at the repair's target
+     - fce1e75
+     - whole sign-off and own checks: SIGNOFF PASS (28 checks), every own check passing
+     - +0.092 at ss (sign-off, all clocks)
+     - 0
+     - +0.032 at ff (sign-off)
+     - 0
+     - 0 (kit deck), router 0
+     - 46.5%, 6,699,117 um2 die
+   * - E7 ECO branch of C13 (ECO level)
+     - 8888247 on C13's database
+     - eco_final and the ECO level's sign-off: fails on 4 slew pins and
+       setup (see record)
+     - -0.080 at ss (sign-off, new rules)
+     - -0.080 (1 endpoint)
+     - +0.029 at ff (sign-off, new rules)
+     - 0
+     - 0 (kit deck), router 0
+     - unchanged die
 
 2. Records
 ==========
@@ -280,8 +299,9 @@ Each decisive run has a short record beside this table:
 - K1 and E1: e1_eco_on_p8.rst
 - C12 and T3: c12_clean_build.rst
 - E5: e5_eco.rst
-- C13, E6 and T4: c13_clean_build.rst
+- C13, E6, T4 and E7: c13_clean_build.rst
+- C14: c14_clean_build.rst
 
-The main figures of the latest recorded run (C13's frozen level), against
+The main figures of the latest recorded runs (C14's frozen level and E7's ECO level), against
 which the sign-off's record check compares later runs, are in signoff.csv. The sign-off command writes that
 file in a run with ``--record``.

@@ -3,7 +3,7 @@ carport_seq,bench_cycles,91778
 carport_seq,bench_edges_per_fire,3840
 carport_seq,bench_fire_end_ns,1.14696e+06
 carport_seq,bench_fire_start_ns,1.09548e+06
-carport_seq,cell_area_um2,721767
+carport_seq,cell_area_um2,722753
 carport_seq,core_area_um2,6.58697e+06
 carport_seq,die_area_um2,6.69912e+06
 carport_seq,excepted_endpoints,51870
@@ -11,25 +11,25 @@ carport_seq,exceptions,7
 carport_seq,hold_slack_ns,0.031757
 carport_seq,max_delays_ns,118.5
 carport_seq,period_ns,12.5
-carport_seq,power_mw,132.665
-carport_seq,setup_slack_ns,0.092346
+carport_seq,power_mw,132.664
+carport_seq,setup_slack_ns,0.091829
 carport_seq,synth_cells,59189
 carport_seq,timed_endpoints,66114
-carport_seq,wire_length_um,4.19584e+06
+carport_seq,wire_length_um,4.19633e+06
 carport_seq_eco,bench_cycles,91778
 carport_seq_eco,bench_edges_per_fire,3840
 carport_seq_eco,bench_fire_end_ns,1.14696e+06
 carport_seq_eco,bench_fire_start_ns,1.09548e+06
-carport_seq_eco,cell_area_um2,722073
+carport_seq_eco,cell_area_um2,724574
 carport_seq_eco,core_area_um2,6.58697e+06
 carport_seq_eco,die_area_um2,6.69912e+06
-carport_seq_eco,excepted_endpoints,51870
+carport_seq_eco,excepted_endpoints,51890
 carport_seq_eco,exceptions,7
-carport_seq_eco,hold_slack_ns,0.029314
+carport_seq_eco,hold_slack_ns,0.029014
 carport_seq_eco,max_delays_ns,118.5
 carport_seq_eco,period_ns,12.5
-carport_seq_eco,power_mw,133.353
-carport_seq_eco,setup_slack_ns,-0.050695
+carport_seq_eco,power_mw,133.36
+carport_seq_eco,setup_slack_ns,-0.080123
 carport_seq_eco,synth_cells,59189
-carport_seq_eco,timed_endpoints,66114
-carport_seq_eco,wire_length_um,4.18633e+06
+carport_seq_eco,timed_endpoints,66124
+carport_seq_eco,wire_length_um,4.18741e+06
