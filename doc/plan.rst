@@ -758,9 +758,11 @@ route then read 4 slew pins and setup -0.080 ns: the buffers and resized
 cells were routed, and what the repair had estimated changed. The repair
 and the router therefore run again while the extracted route misses a
 limit (a slew or load pin over, setup or hold under 0), up to three
-times, each time after the route's antenna rounds and an extraction. A
-route that meets the limits after the first repair, as C14's did, ends
-there, so the frozen level's database is unchanged by the rounds.
+times, each time after the route's antenna rounds and an extraction
+(eco/route_rounds.tcl). The flow's detailed route, which made the frozen
+database that run C14 signed off, keeps its single repair: the frozen
+level's scripts are not changed after freeze, so that a clean build makes
+the same database again.
 
 10. Power grid
 ==============

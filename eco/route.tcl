@@ -154,6 +154,7 @@ set ::reports $reports
 antenna_rounds first $::env(ECO_ANTENNA_ROUNDS)
 
 source [file join [file dirname [info script]] .. flow route_repair.tcl]
+source [file join [file dirname [info script]] route_rounds.tcl]
 proc check_repair_masters {} {
     if {[report_banned [ord::get_db_block] repair]} {
         error "route repair used a banned master"

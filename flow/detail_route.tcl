@@ -36,12 +36,16 @@ proc antenna_rounds {label rounds} {
 }
 antenna_rounds first 5
 
-# Slew and setup left on the extracted route are repaired by resizing and
-# buffers in this session, and the router then runs again with its antenna
-# rounds, up to three times while the extracted route misses a limit.
+# Slew and setup left on the extracted route are repaired by resizing in
+# this session, and the router then runs again with its antenna rounds.
 set ::reports $reports
 source [file join [file dirname [info script]] route_repair.tcl]
-route_repair_rounds 3 5
+if {[route_repair]} {
+    detailed_route_retry $::route_args
+    antenna_rounds repair 5
+    route_repair_extract after
+    route_repair_report "after the route"
+}
 check_antennas -report_file [file join $reports $::env(STAGE_NAME)_antennas.rpt]
 
 write_db $::env(STAGE_OUTPUT)

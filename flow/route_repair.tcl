@@ -389,11 +389,9 @@ proc route_repair_report {label} {
 }
 
 # Returns 1 when cells were resized or added and the route needs another pass
-proc route_repair {{extract 1}} {
+proc route_repair {} {
     set block [ord::get_db_block]
-    if {$extract} {
-        route_repair_extract before
-    }
+    route_repair_extract before
     est::set_parasitics_src placement
     route_repair_report "before"
 
@@ -487,41 +485,3 @@ proc route_repair {{extract 1}} {
     puts "route_repair: wires of [dict size $nets] nets removed"
     return 1
 }
-
-# True while the timer, on the latest extraction, has a slew or load pin
-# over its limit or a setup or hold path under 0.
-proc route_repair_misses {} {
-    expr {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0
-        || [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0}
-}
-
-# The repair and the router in this session, again while the extracted
-# route misses a limit, up to ROUNDS repairs. A repair sizes and buffers on
-# the route it reads, and its cells and buffers are then routed, so a
-# second reading can differ: the ECO's first repair in run C13's ECO branch
-# took setup from -0.053 to +0.051 ns in its estimate, and its route gave
-# -0.080 ns and 4 slew pins. Each round ends with its antenna rounds (up to
-# ANTENNA_LIMIT) and an extraction; CHECK, when given, runs after each
-# repair. Returns the number of repairs made.
-proc route_repair_rounds {rounds antenna_limit {check {}}} {
-    set extract 1
-    for {set round 1} {$round <= $rounds} {incr round} {
-        if {![route_repair $extract]} {
-            return [expr {$round - 1}]
-        }
-        if {$check ne ""} {
-            uplevel #0 $check
-        }
-        detailed_route_retry $::route_args
-        antenna_rounds repair $antenna_limit
-        route_repair_extract after
-        route_repair_report "after the route"
-        if {![route_repair_misses]} {
-            return $round
-        }
-        puts "route_repair: round $round leaves a miss on the extracted route"
-        set extract 0
-    }
-    return $rounds
-}
-
