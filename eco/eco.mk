@@ -35,7 +35,8 @@ ECO_ENV = FLOW_THREADS=$(ECO_THREADS) FLOW_BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BU
           ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
           ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
 
-.PHONY: eco eco-kit eco-timing eco-checks eco-banned eco-banned-bad eco-frozen eco-frozen-bad eco-clean
+.PHONY: eco eco-kit eco-timing eco-checks eco-banned eco-banned-bad eco-frozen eco-frozen-bad eco-clean \
+        eco-hold-share eco-clock-tree eco-scan-flush
 
 eco: $(ECO_BUILD)/eco_final.gds $(ECO_BUILD)/eco_final.slow.spef $(ECO_BUILD)/eco_final.fast.spef
 
@@ -176,7 +177,7 @@ ECO_CASE     = $(OPENROAD) -exit -no_init -threads 1
 # Every check runs before the target fails, so all are reported.
 eco-checks:
 	status=0; \
-	for check in eco-banned eco-banned-bad eco-frozen eco-frozen-bad; do \
+	for check in eco-banned eco-banned-bad eco-frozen eco-frozen-bad eco-hold-share eco-clock-tree eco-scan-flush; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status
@@ -211,3 +212,22 @@ eco-frozen-bad: $(ECO_FINAL_DB)
 	grep "^FAIL  macro places and orientations: 1 changed or missing, 1 changed or added" $(ECO_CASES)/frozen_moved.log
 	grep "^FAIL  power grid special-wire shapes: 1 changed or missing, 0 changed or added" $(ECO_CASES)/frozen_moved.log
 	@echo "eco-frozen-bad: the bad case failed as expected"
+
+# Hold-buffer share, clock trees and scan flush of the ECO level, by the
+# frozen level's scripts, whose bad cases run there. The trees are read on
+# the ECO's parasitics, extracted with the updated rules, and the chains are
+# the frozen level's, since the ECO keeps their order.
+eco-hold-share: $(ECO_FINAL_DB)
+	@mkdir -p $(ECO_CHECKS)
+	@CHECK_DB=$(ECO_FINAL_DB) $(HOLD_SHARE) > $(ECO_CHECKS)/hold_share.log 2>&1; \
+	  status=$$?; cat $(ECO_CHECKS)/hold_share.log; exit $$status
+
+eco-clock-tree: $(ECO_FINAL_DB) $(FINAL_SLOW) $(FINAL_FAST) $(SRAM_LIB)
+	@mkdir -p $(ECO_CHECKS)
+	@status=0; \
+	  $(call clock_tree,$(ECO_FINAL_DB),slow,$(FINAL_SLOW),$(ECO_CHECKS)/clock_tree_slow.log) || status=1; \
+	  $(call clock_tree,$(ECO_FINAL_DB),fast,$(FINAL_FAST),$(ECO_CHECKS)/clock_tree_fast.log) || status=1; \
+	  cat $(ECO_CHECKS)/clock_tree_slow.log $(ECO_CHECKS)/clock_tree_fast.log; exit $$status
+
+eco-scan-flush: $(ECO_FINAL_DB)
+	$(MAKE) --no-print-directory scan-flush FINAL_DB=$(ECO_FINAL_DB)

@@ -43,3 +43,95 @@ proc route_repair_rounds {rounds antenna_limit {check {}}} {
     }
     return $rounds
 }
+
+# A net that the flow's split leaves over the target, because its guide path
+# is too short to split or no load lies nearer a buffer halfway, gets a buf_8
+# beside its driver, which then drives every load. These are short nets whose
+# driver keeps its size: in run E8 a register of bank 2 (grey_front[36],
+# 0.759 ns) and four others read 0.677 to 0.740 ns after two repairs, each
+# "guide path too short to split", and registers keep their masters on
+# their clock nets. Nets with a port, and nets that the split has just
+# changed, are left alone.
+rename route_repair_split route_repair_split_halfway
+
+proc route_repair_split {target} {
+    set block [ord::get_db_block]
+    set before {}
+    foreach inst [$block getInsts] {
+        if {[string match detour_buf_* [$inst getName]]} {
+            dict set before [$inst getName] 1
+        }
+    }
+    set count [route_repair_split_halfway $target]
+
+    # Worst load pin over the target, per net
+    set nets {}
+    foreach pin [get_pins -hierarchical *] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $target || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] ne "SIGNAL" || [$db_net isSpecial] || [llength [$db_net getBTerms]]} {
+            continue
+        }
+        set name [$db_net getName]
+        if {![dict exists $nets $name] || [dict get $nets $name] < $slew} {
+            dict set nets $name $slew
+        }
+    }
+
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach name [lsort [dict keys $nets]] {
+        set net [$block findNet $name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set split 0
+        foreach iterm [$net getITerms] {
+            if {[string match detour_buf_* [[$iterm getInst] getName]]
+                && ![dict exists $before [[$iterm getInst] getName]]} {
+                set split 1
+            }
+        }
+        if {$split} {
+            continue
+        }
+
+        lassign [$driver getAvgXY] found dx dy
+        set buffer [odb::dbInst_create $block $master [free_name $block inst detour_buf]]
+        $buffer setLocation $dx $dy
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block [free_name $block net detour_net]]
+        [$buffer findITerm X] connect $output
+        set moved 0
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $driver} {
+                $iterm disconnect
+                $iterm connect $output
+                incr moved
+            }
+        }
+        [$buffer findITerm A] connect $net
+        foreach guide [$net getGuides] {
+            set copy [odb::dbGuide_create $output [$guide getLayer] [$guide getViaLayer] \
+                          [$guide getBox] [$guide isCongested]]
+            $copy setIsJumper [$guide isJumper]
+            $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts [format "route_repair: %s %.3f ns, buffer %s beside its driver %s drives %d loads" \
+            $name [dict get $nets $name] [$buffer getName] [[$driver getInst] getName] $moved]
+        incr count
+    }
+    global_connect
+    return $count
+}
