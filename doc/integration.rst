@@ -15,14 +15,13 @@ macros. Its function, ports and port budgets are given in the Carport-SEQ
 specification and the Carport-SEQ interface specification. These notes give
 what the chip needs to place, power, clock, test and time the block.
 
-The figures below come from the database of run C11 (commit f4be826, a
-clean checkout), which is not signed off (its sign-off verdict was SIGNOFF
-FAIL, on 0.0001 ns of setup and 57 slew pins), or, where a figure was not
-measured again, from runs C10 and P8. Each figure names the run that made
-it. "C11 views" means ``make views-frozen`` run on C11's database, and
-"C11 sign-off" the whole sign-off run of C11; "C10 views", "P8 views" and
-"P8 sign-off" the same on those databases. The ECO level's figures come
-from run E4 (section 8).
+The frozen level's figures come from run C14, ``make signoff`` of a clean
+checkout of commit fce1e75, whose sign-off gave SIGNOFF PASS, or, where a
+figure was not measured again, from run P8. Each figure names the run that
+made it. "C14 sign-off" is the whole sign-off run of C14, and "C14 views"
+is ``make views-frozen`` run on C14's final database with the scripts of
+commit f833cf0; "P8 views" and "P8 sign-off" are the same on P8's
+database. The ECO level's figures come from run E8 (section 8).
 
 1.1 Hand-off files
 ------------------
@@ -48,8 +47,8 @@ carport_seq_MODE_CORNER.sdc            hand-off constraints, func and shift
 CORNER is ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95, and MODE is func or
 shift. Each level takes 17 OpenROAD sessions of 3 threads, so the target
 should be given ``-j2``. On the P8 database both levels took 15 minutes that
-way (P8 views), and the frozen level of C10 alone 7 minutes (C10 views);
-the frozen level of C11 took 24 minutes beside other runs (C11 views).
+way (P8 views), and the frozen level of C14 took 11 minutes beside two
+other runs (C14 views).
 
 2. Outline and pins
 ===================
@@ -77,26 +76,25 @@ Abstract           CLASS BLOCK, every layer from li1 to met5
 Each interface has one edge. Signal pins are 0.28 x 2.0 um on met2 on the
 north and south edges and 2.0 x 0.30 um on met3 on the west and east edges,
 on the routing tracks of their layer and touching the die edge. The pins of
-each edge are given in the following table (P8), in their order along the
-edge.
+each edge are given in the following table (C14 views), in their order
+along the edge.
 
 ======  ====================================================  =====  =====  ========================
 Edge    Ports, in order                                       Count  Layer  Span of pin centres (um)
 ======  ====================================================  =====  =====  ========================
-south   rail_sel[0] to rail_sel[767]                          768    met2   x 12.19 to 3,254.27
+south   rail_sel[0] to rail_sel[383], clk_core,               769    met2   x 12.19 to 3,254.27
+        rail_sel[384] to rail_sel[767]
 west    clk_data, rst_data_n, pd_last, pd_ready, pd_valid,    37     met3   y 1,354.90 to 2,030.82
         pd_data[0] to pd_data[31]
-north   fault_dwell, fault_parity, fire_trig, clk_core,       90     met2   x 24.61 to 2,582.21
-        clk_reg, rst_core_n, rst_reg_n, reg_ack, reg_req,
+north   fault_dwell, fault_parity, fire_trig, clk_reg,        89     met2   x 24.61 to 2,582.21
+        rst_core_n, rst_reg_n, reg_ack, reg_req,
         reg_write, reg_addr[0:15], reg_wdata[0:31],
         reg_rdata[0:31]
 east    scan_en, scan_mode, scan_in[0:15], scan_out[0:15]     34     met3   y 32.98 to 1,498.38
 ======  ====================================================  =====  =====  ========================
 
-From commit 99ca40b (run P9) clk_core is on the south edge, between
-rail_sel[383] and rail_sel[384] at the middle of the edge, which then holds
-769 pins and the north edge 89. The pin order file of a later build gives
-the positions.
+clk_core sits at the middle of the south edge (x 1,633.23 um), below the
+spine of its tree.
 
 The north pins stop west of the fuse keep-out and the east pins below it.
 Channel n drives ``rail_sel`` bits 3n+2 to 3n, so channel 0 is at the west
@@ -127,7 +125,7 @@ ports of ``carport_seq.pg.v``: every port must have a pin of the same
 direction, on the same layer, with the same centre to 0.001 um, touching its
 edge of the outline, and VPWR and VGND must have shapes on met5 alone. On the
 P8 database 929 signal pins and 149 straps passed (P8 views), and the same
-on C11's (C11 views). The check fails on a copy with one pin renamed and one moved by 0.46 um
+on C14's (C14 views). The check fails on a copy with one pin renamed and one moved by 0.46 um
 (``make views-lef-bad``).
 
 3. Power
@@ -158,11 +156,12 @@ straps below the keep-out. The abstract obstructs met5 over the whole outline,
 strap ends included, so these joins are drawn by the chip's power-grid step as
 special wires, not by its signal router.
 
-The static IR drop of C11 sign-off was 0.051% on VPWR and 0.035% on VGND
-with every met5 strap fed, against a limit of 3%. A chip grid that feeds
-fewer straps, or one end of each, gives a larger drop and must be checked
-again. The power on the workload was 132.7 mW at tt_025C_1v80 (C11
-sign-off), 83.5 mW of it the estimate for the SRAMs.
+The static IR drop of C14 sign-off was 0.051% on VPWR (0.92 mV) and 0.035%
+on VGND with every met5 strap fed, against a limit of 3%. A chip grid that
+feeds fewer straps, or one end of each, gives a larger drop and must be
+checked again. The power on the workload was 132.7 mW at tt_025C_1v80 (C14
+sign-off). It is an estimate, because the SRAM's power is only what its
+typical Liberty model gives, and IR drop takes 6 mW for each SRAM.
 
 4. Fuse keep-out
 ================
@@ -198,7 +197,7 @@ The three clocks are mutually asynchronous, and each has one tree from its
 pin. The chip's clock tree should allow for the insertion delay of the
 block's trees, because the port budgets count from it (section 7.2). The
 clocks are given in the following table, with the mean clock arrival at the
-block's registers at each corner (C11 sign-off).
+block's registers at each corner (C14 sign-off).
 
 ==========  =====  ================  =======  ========  ======================
 Clock       Edge   Pin centre (um)   func     shift     Mean arrival ss / tt /
@@ -210,10 +209,11 @@ clk_reg     north  x 112.01          40 ns    50 ns     2.637 / 1.494 / 1.011
 ==========  =====  ================  =======  ========  ======================
 
 Both SRAM ports are clocked by clk_core, each pin by a buffer of its own
-beside the macro; their arrivals lay -0.327 to +0.173 ns from the register
-mean at ss (C11, own clock-tree check). clk_data and clk_reg each enter
+beside the macro. Their arrivals lay -0.327 to +0.174 ns from the register
+mean at ss (C14, own clock-tree check). clk_data and clk_reg each enter
 through a clkbuf_16 10 um inside their pin. The register skew of clk_core
-was 0.623 ns at ss and 0.204 ns at ff (C11), against a limit of 0.625 ns.
+was 0.624 ns at ss and 0.204 ns at ff (C14), against the plan's limit of
+0.625 ns for the built trees.
 
 5.2 Resets
 ----------
@@ -222,14 +222,14 @@ Each clock has its own active-low reset, which asserts asynchronously and is
 released inside the block by a reset synchronizer. Every clock must run while
 any reset is asserted. A reset must be held for at least the length given in
 the following table (Carport-SEQ specification, section 2.3), alone or
-together with the others.
+together with the others. The pin centres are those of C14 views.
 
 ==========  =====  ================  ===============
 Reset       Edge   Pin centre (um)   Minimum length
 ==========  =====  ================  ===============
-rst_core_n  north  x 168.13          400 ns
+rst_core_n  north  x 140.99          400 ns
 rst_data_n  west   y 1,373.26        200 ns
-rst_reg_n   north  x 197.11          400 ns
+rst_reg_n   north  x 169.97          400 ns
 ==========  =====  ================  ===============
 
 A port opens again no later than 10 cycles of its own clock after every reset
@@ -247,7 +247,7 @@ be held inactive by the tester during shift.
 
 The block has 16 scan chains, each on one clock. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``. The chains are given in the following
-table (P8, from the chain order of its scan stitching).
+table (C14, from the chain order of its scan stitching, the same as P8's).
 
 =========================  ==========  =============================
 Chains                     Clock       Flops in each chain
@@ -264,7 +264,8 @@ flow stitches the chains by location after global placement and writes their
 order to ``build/flow/3_2_scan_chains.chains``, so the patterns must be made
 from the chain file of the delivered database. The scan-flush own check
 shifted all 16 chains of the P8 routed netlist and found every flop in its
-place (P8 sign-off).
+place (P8 sign-off), and the same on C14's routed netlist (C14, own
+checks run in its build).
 
 7. Timing
 =========
@@ -307,6 +308,8 @@ with a 10% derate. No SRAM pin lies on any port arc of the views (P8 views),
 but the ss and ff views still rest on that model through the SRAM clock pins
 on the clk_core tree. Their library comment and file header mark them as
 estimates, and the tt view says that the SRAM model matches its corner.
+On C14's database the views again have no SRAM pin on a port arc (C14
+views).
 
 7.2 Hand-off SDC
 ----------------
@@ -324,20 +327,20 @@ section 6. The clocks, case analysis, loads, driving cells, derates and
 exceptions are carried over as read.
 
 The reference registers and the arrivals at their clock pins are given in
-the following table (C11 views), without the suffix that synthesis adds to
+the following table (C14 views), without the suffix that synthesis adds to
 register names (``$_DFF_P_`` and the like). The registers are the same in
 func and shift, and the header of each hand-off SDC names the full clock pin.
 
 ==============  ==========  =====================================================  ===============
 Corner          Clock       Reference register                                     Early / late ns
 ==============  ==========  =====================================================  ===============
-ss_100C_1v60    clk_core    g_bank[5].u_bank/g_channel[31].u_channel/step[3]       4.876 / 5.389
+ss_100C_1v60    clk_core    g_bank[7].u_bank/u_memory/trim_fire_phase[3]           4.876 / 5.389
 ss_100C_1v60    clk_data    u_print_rx/fifo[2][17]                                 1.703 / 1.883
 ss_100C_1v60    clk_reg     u_reg_port/hold_wdata[8]                               2.509 / 2.773
-tt_025C_1v80    clk_core    g_bank[7].u_bank/u_memory/port0_word[0]                2.726 / 3.013
+tt_025C_1v80    clk_core    g_bank[1].u_bank/g_channel[16].u_channel/last          2.727 / 3.014
 tt_025C_1v80    clk_data    u_print_rx/fifo[5][16]                                 0.951 / 1.051
 tt_025C_1v80    clk_reg     u_reg_port/hold_wdata[8]                               1.419 / 1.568
-ff_n40C_1v95    clk_core    g_bank[7].u_bank/u_refill/compute_step[2]              1.808 / 1.998
+ff_n40C_1v95    clk_core    g_bank[7].u_bank/u_refill/compute_edge_tick[6]         1.808 / 1.998
 ff_n40C_1v95    clk_data    u_print_rx/stage_word[25]                              0.629 / 0.695
 ff_n40C_1v95    clk_reg     u_reg_port/hold_wdata[8]                               0.960 / 1.061
 ==============  ==========  =====================================================  ===============
@@ -346,30 +349,76 @@ The register differs between corners, so each corner has its own file. For
 each mode and corner, ``make views`` times the block once under the committed
 SDC and once under the hand-off SDC alone, and compares the worst setup and
 hold slack, rise and fall, through every port. The check fails on any
-difference over 0.01 ps. On C11's database all 929 signal ports agreed in
-both modes at every corner, with at most 0.008 ps between them (C11 views).
+difference over 0.01 ps. On C14's database all 929 signal ports agreed in
+both modes at every corner, with at most 0.008 ps between them (C14 views).
 The check fails on a copy with the ``fire_trig`` setup budget moved by 10 ps
 (``make views-sdc-bad``).
 
 8. ECO changes
 ==============
 
+8.1 What the ECO changed
+------------------------
+
 The ECO level takes the frozen database to the updated kit, which bans the
 dlygate and dlymetal delay cells, clkbuf_1, clkinv_1 and mux2_1 and adds
 10% of wire capacitance on li1 to met3. The ECO keeps the outline, pins,
 pin order, ports, macro places, keep-out and power grid of the frozen
-database, and changes only cell sizes, buffers and like swaps. On the P8
-database (run E1, not signed off) it swapped the 509 banned instances
-there (341 dlygate4sd3_1 for the clkdlybuf4s50_1 delay buffer of the same
-width and pins, 168 clkinv_1 for clkinv_2), resized 970 cells, added 429
-buffers and rerouted 6,095 nets. On C11's database (run E4, not signed
-off) it swapped 55 banned instances (34 clkinv_1 for clkinv_2, 20
-dlygate4sd3_1 for clkdlybuf4s15_1 and clkdlybuf4s50_1, 1 clkbuf_1 for
-clkbuf_2), added 24 buffers and resized 42 cells, moved 58 of the 121 new
-and resized cells in legalization and kept every other cell in place, and
-routed the whole block again. Its sign-off found 413 antenna nets, 230 slew
-pins at ss and -0.051 ns of setup on one SRAM address path, and the
-clk_core register skew at ss rose to 0.757 ns; the ECO level is therefore
-not yet fit for hand-off, and no views of it were written. Its views, once
-made, are written from the ECO database and parasitics extracted with the
-updated rules, and replace the frozen level's.
+database, and changes only cell sizes, buffers and like swaps. The
+figures below are those of run E8, the ECO of commit f833cf0 on C14's
+frozen database (record e8_eco.rst).
+
+- Banned instances: 55 before (34 clkinv_1, 20 dlygate4sd3_1, 1
+  clkbuf_1), none after. They were swapped for clkinv_2, the
+  clkdlybuf4s15_1 and clkdlybuf4s50_1 delay buffers of the same pins, and
+  clkbuf_2.
+- Before the route, 10 cells were sized up for the setup of the register
+  port's read path (-0.482 ns under the new capacitance, +0.081 ns after).
+- The whole block was routed again from its placement, since a routed
+  database did not converge when routed in place. In the route's own
+  session three repairs resized 81 cells and added 200 buffers.
+- After the ECO, setup is +0.077 ns at ss and hold +0.031 ns at ff, with
+  TNS 0 (E8 sign-off). The clk_core port skew is 0.405 ns at ss and the
+  clock-pin slew 149.7 ps at tt, against limits of 0.5 ns and 150 ps.
+
+The ECO level is not signed off. Its sign-off failed on 4 slew pins at ss,
+at 0.759 ns against 0.75 ns, on one short register net in bank 2 (E8).
+Every other check passed. The fix (a buffer beside the driver of such a
+net) is in commit 1b57171 and has not yet run in a route. The ECO does not
+balance the clock trees, and under the new capacitance the clk_core
+register skew at ss is 0.711 ns (E8, own clock-tree check), against the
+0.625 ns that the plan sets for the built trees. Setup and hold are timed
+with that skew.
+
+8.2 Views of the ECO level
+--------------------------
+
+``make views-eco`` on E8's database wrote every view of section 1.1 (E8
+views). The abstract LEF passed the same pin and strap check as the frozen
+level's, and the hand-off SDC agreed with the committed SDC at all 929
+signal ports in both modes and three corners, with at most 0.008 ps
+between them. The ECO level's views rest on the updated rules at every
+corner, and its ss and ff Liberty views are marked as estimates in the
+same way (section 7.1).
+
+The reference registers of the ECO level's hand-off SDC and the arrivals
+at their clock pins are given in the following table (E8 views). The
+clocks arrive later than on the frozen level, because of the added wire
+capacitance, so the two levels' SDC files differ in their delays.
+
+==============  ==========  =====================================================  ===============
+Corner          Clock       Reference register                                     Early / late ns
+==============  ==========  =====================================================  ===============
+ss_100C_1v60    clk_core    g_bank[5].u_bank/u_refill/compute_step[1]              5.017 / 5.545
+ss_100C_1v60    clk_data    u_print_rx/stage_word[5]                               1.767 / 1.953
+ss_100C_1v60    clk_reg     u_reg_port/hold_wdata[31]                              2.568 / 2.838
+tt_025C_1v80    clk_core    g_bank[6].u_bank/g_channel[20].u_channel/edge_tick[3]  2.806 / 3.102
+tt_025C_1v80    clk_data    u_print_rx/fifo[2][11]                                 0.988 / 1.092
+tt_025C_1v80    clk_reg     u_reg_port/acknowledged                                1.455 / 1.608
+ff_n40C_1v95    clk_core    g_bank[6].u_bank/g_channel[31].u_channel/step[1]       1.858 / 2.053
+ff_n40C_1v95    clk_data    u_print_rx/fifo[2][19]                                 0.651 / 0.720
+ff_n40C_1v95    clk_reg     u_reg_port/hold_addr[11]                               0.984 / 1.088
+==============  ==========  =====================================================  ===============
+
+The chip must take the views of the level that it builds with. Until the
+ECO level is signed off, the frozen level's views are the signed-off ones.

@@ -764,6 +764,19 @@ database that run C14 signed off, keeps its single repair: the frozen
 level's scripts are not changed after freeze, so that a clean build makes
 the same database again.
 
+Run E8, the ECO of C14's database, ended its three repairs with 4 slew
+pins at 0.759 ns, on a register net in bank 2 that is too short for a
+split halfway along its guide path; the register keeps its master on its
+clock net, so sizing cannot reach it either. In the ECO's rounds such a
+net therefore gets a buf_8 beside its driver, which takes every load
+(commit 1b57171).
+
+The ECO keeps every cell on a clock net at its master and does not
+balance the trees. On C14's route the updated capacitance alone raises
+the clk_core register skew at ss from 0.624 to 0.687 ns, over the 0.625 ns
+of section 11.1, and E8's route of the whole block gave 0.711 ns. Setup and
+hold of the ECO level are timed with that skew.
+
 10. Power grid
 ==============
 

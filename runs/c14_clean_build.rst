@@ -114,8 +114,10 @@ register mean at ss; stage slack: read ports +2.371 and +2.527 ns,
 transport +8.017 and +8.950 ns, request address +0.278 ns; scan-flush of
 the routed netlist, 16 chains, 11,139 flops, 0 wrong; reset-xcheck. Every
 bad case failed as expected. ``make signoff`` began its own run of the
-same checks after the sign-off, at about 15:06; its result had not been
-read when this record was written.
+same checks after the sign-off, at about 15:06; the end of the session
+stopped it after hold-share-bad, the checks before it having passed. Run
+R1, which built the same database, ran every own check in its ``make
+signoff`` (record r1_release_run.rst).
 
 6. What is left
 ===============

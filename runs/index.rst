@@ -273,6 +273,44 @@ macros as openroad reports it (design area and utilization over the core).
      - 0
      - 0 (kit deck), router 0
      - unchanged die
+   * - RP1 release bars on C14's build (trial)
+     - fce1e75
+     - ``signoff run --release`` of carport_seq: SIGNOFF PASS (29 checks)
+     - +0.092 at ss (sign-off)
+     - 0
+     - +0.032 at ff (sign-off)
+     - 0
+     - 0 (kit deck), router 0
+     - as C14
+   * - R1 release build, clean checkout
+     - f833cf0, ECO of 1b57171
+     - frozen level: C14's databases byte for byte, SIGNOFF PASS (28
+       checks), every own check passing; ECO running at the session's end
+     - +0.092 at ss (sign-off)
+     - 0
+     - +0.032 at ff (sign-off)
+     - 0
+     - 0 (kit deck), router 0
+     - 46.5%, 6,699,117 um2 die
+   * - E8 ECO of f833cf0 on C14's database (ECO level)
+     - f833cf0 on C14's database
+     - eco_final and the ECO level's sign-off: fails on 4 slew pins at ss
+       only (28 checks pass)
+     - +0.077 at ss (sign-off, new rules)
+     - 0
+     - +0.031 at ff (sign-off, new rules)
+     - 0
+     - 0 (kit deck), router 0
+     - unchanged die, 46.6%
+   * - T6 repair of 1b57171 on E7's route, repair only (trial)
+     - 1b57171 on E7's 4_route
+     - route-session repair without the router
+     - +0.051 at ss (repair's estimate)
+     - 0
+     - +0.028 (estimate)
+     - n/a
+     - not run
+     - unchanged die
 
 2. Records
 ==========
@@ -301,7 +339,9 @@ Each decisive run has a short record beside this table:
 - E5: e5_eco.rst
 - C13, E6, T4 and E7: c13_clean_build.rst
 - C14: c14_clean_build.rst
+- R1 and RP1: r1_release_run.rst
+- E8 and T6: e8_eco.rst
 
-The main figures of the latest recorded runs (C14's frozen level and E7's ECO level), against
+The main figures of the latest recorded runs (C14's frozen level, which R1 repeated, and E8's ECO level), against
 which the sign-off's record check compares later runs, are in signoff.csv. The sign-off command writes that
 file in a run with ``--record``.

@@ -17,42 +17,42 @@ keep-out in the north-east corner.
 
 ## Status
 
-The frozen level is **signed off**: run C14, `make signoff` of a clean
-checkout of commit fce1e75, gave SIGNOFF PASS for `carport_seq`, and every
-own check passed (record runs/c14_clean_build.rst). The ECO level is
-**not signed off**, and release 1.0 has not been made.
+The frozen level is **signed off**. The ECO level is **not signed off**,
+and release 1.0 has not been made.
 
-- Frozen level (C14). Every check of the sign-off passes (28 checks;
-  slack, electrical, clocks, DRC, LVS, antenna, routing, IR drop, power,
-  equivalence, crossings, the bench on the routed netlist, coverage and
-  mutants among them). What closed it: the repair on the extracted route
-  in the router's own session (`flow/route_repair.tcl`, plan section
-  9.7), after the antenna rounds: it sizes drivers of nets over 0.675 ns,
-  sizes cells on paths under 0.05 ns of setup, buffers the nets that
-  sizing leaves over 0.675 ns (67 in C14), and the router then converges
-  in the same session. Before it: C11 (f4be826) failed by 0.0001 ns of
-  setup and 57 slew pins, C12 (9d286f0) stopped in the route after the
-  repair, C13 (8888247) failed on one slew pin at 0.7509 ns, on a net that
-  the repair then buffered only over 0.75 ns.
-- ECO level. Run E7, the ECO branch of C13 (scripts of 8888247 on C13's
-  database): 55 banned instances swapped (none left), the block routed
-  again to 0 markers with five antenna rounds in the route's session (0
-  antenna nets), one repair round; its sign-off passes the frozen
-  comparison, antenna, clocks and LVS but fails on 4 slew pins at ss
-  (worst 0.7551 ns) and -0.080 ns of setup on bank 7's SRAM address path
-  (record runs/c13_clean_build.rst, section 7). The repair now runs again
-  while the extracted route misses a limit (commit 9f7abdb), not yet run.
-  The ECO was not run on C14's database: its branch of C14 was stopped in
-  its first stage for lack of time. No views of the ECO level were
-  written.
+- Frozen level. Run C14, `make signoff` of a clean checkout of commit
+  fce1e75, gave SIGNOFF PASS for `carport_seq`, and every own check passed
+  (record runs/c14_clean_build.rst). Run R1, `make signoff` of a clean
+  checkout of commit f833cf0 (the same flow scripts), built the same
+  database byte for byte, and its sign-off and every own check passed
+  again (runs/r1_release_run.rst). The release bars (`signoff run
+  --release`) passed on C14's build (trial RP1, same record). What closed
+  the level is the repair on the extracted route in the router's own
+  session (`flow/route_repair.tcl`, plan section 9.7).
+- ECO level. Run E8, the ECO of commit f833cf0 on C14's database
+  (runs/e8_eco.rst): 55 banned instances swapped, none left; the block
+  routed again with five antenna rounds and three repairs in the route's
+  session; its sign-off passes 28 checks (slack, antenna, frozen
+  comparison, clocks, DRC, LVS and the rest) and fails on 4 slew pins at
+  ss, 0.7589 ns against 0.75 ns, on one short register net in bank 2 that
+  the repair could not split. Commit 1b57171 buffers such a net beside its
+  driver; it has not yet run in a route. Its ECO was running in R1's build
+  when this was written.
+- Open (signoff/pending): the ECO level's 4 slew pins, and its clk_core
+  register skew of 0.711 ns at ss against the plan's 0.625 ns for the
+  built trees. The ECO does not balance the trees, and the updated
+  capacitance alone takes the frozen route to 0.687 ns.
+- Hand-off views of both levels have been written and checked (`make
+  views`: C14's and E8's databases). The integration notes are in
+  doc/integration.rst.
 - The RTL is frozen at commit b63615c (plan, section 13).
 
 The targets are compared with the measured results in the following table.
-The frozen level's figures come from C14's whole sign-off run and own
-checks (commit fce1e75); the ECO level's from run E7 (commit 8888247 on
-C13's database).
+The frozen level's figures come from C14's sign-off and own checks (commit
+fce1e75), which R1 repeated to the figure; the ECO level's from run E8
+(commit f833cf0 on C14's database).
 
-| Target | Limit | Frozen level (C14) | ECO level (E7) |
+| Target | Limit | Frozen level (C14, R1) | ECO level (E8) |
 |---|---|---|---|
 | Bench, all runs | pass | 14 of 14 items, RTL and routed netlist; gatesim 18 of 18 | 14 of 14; gatesim 18 of 18 |
 | Line and branch coverage | 90% | 99.8% lines, 96.6% branches | passes |
@@ -60,24 +60,48 @@ C13's database).
 | Synthesized size | at most 1.5 x 74,000 | 59,189 cells, passes | same netlist |
 | Die area | at most 6,700,000 um2 | 3,266.46 x 2,050.88 um, 6,699,117 um2 | unchanged (frozen comparison passes) |
 | Global-route overflow | 0 | 0 | 0 |
-| Sign-off setup, ss | at least 0 | +0.092 ns (TNS 0) | -0.080 ns on 1 endpoint |
-| Sign-off hold, ff | at least 0 | +0.032 ns | +0.029 ns |
-| Port registers from the mean | 0.5 ns | 0.351 ns clk_core at ss | 0.398 ns clk_core at ss |
-| Clock-pin slew, tt | 150 ps | 142 ps, no pin over | 149 ps, no pin over |
-| clk_core register skew, ss / ff | 0.625 ns | 0.624 / 0.204 ns | not read (no ECO-level check) |
-| clk_core mean insertion, ss / ff | 5.7 / 2.1 ns (plan 11.2) | 5.133 / 1.903 ns | not read |
-| SRAM clock pins from the register mean | 0.5 ns | -0.327 to +0.174 ns at ss | not read |
-| Slew and load, ss | none over | 0 slew pins, 0 load pins at every corner | 4 slew pins, worst 0.7551 ns; no load pin |
+| Sign-off setup, ss | at least 0 | +0.092 ns (TNS 0) | +0.077 ns (TNS 0) |
+| Sign-off hold, ff | at least 0 | +0.032 ns | +0.031 ns |
+| Port registers from the mean | 0.5 ns | 0.351 ns clk_core at ss | 0.405 ns clk_core at ss |
+| Clock-pin slew, tt | 150 ps | 142 ps, no pin over | 149.7 ps, no pin over |
+| clk_core register skew, ss / ff | 0.625 ns (plan 11.1) | 0.624 / 0.204 ns | 0.711 / 0.221 ns, over at ss |
+| clk_core mean insertion, ss / ff | 5.7 / 2.1 ns (plan 11.2) | 5.133 / 1.903 ns | 5.281 / 1.955 ns |
+| SRAM clock pins from the register mean | 0.5 ns | -0.327 to +0.174 ns at ss | -0.366 to +0.127 ns at ss |
+| Slew and load | none over | 0 slew pins, 0 load pins at every corner | 4 slew pins at ss, worst 0.7589 ns; no load pin |
 | Antenna | none | 0 nets | 0 nets |
 | DRC (kit deck), router markers | 0 | 0; router 0 | 0; router 0 |
 | LVS | clean | clean | clean |
-| Static IR drop | 3% | 0.051% VPWR, 0.035% VGND | passes |
-| Hold-buffer share | under 8% | 0.03% (20 buffers) | not run |
-| Detailed route | about 1 h | 2 h 39 in all: first route, three antenna rounds, the repair and its route (12 min 01 and one antenna round), the cores shared with another run (P11 alone: 58 min first route) | 3 h 16 for the whole block with five antenna rounds and the repair, at a lower priority beside C14 |
+| Static IR drop | 3% | 0.051% VPWR, 0.035% VGND | 0.051% VPWR, 0.035% VGND |
+| Hold-buffer share | under 8% | 0.03% (20 buffers) | 0.03% (20 buffers) |
+| Banned masters (ECO) | none | n/a | none (55 swapped) |
+| Detailed route | about 1 h | R1: 1 h 50 in all (first route, three antenna rounds, the repair and its route), beside E8 | 2 h 51 for the whole block with five antenna rounds and three repairs, beside R1 |
 
 Timing figures are the sign-off's worst path at the corner named. The SRAM
 has only a typical timing model, so every figure that includes an SRAM arc
 is an estimate.
+
+## Release 1.0
+
+Release 1.0 is to be the frozen level and the ECO level of one commit,
+both signed off by one `make signoff` of a clean checkout, with the
+hand-off views of both levels and `signoff run --release` recorded on
+both configurations. It has not been made, because the ECO level is not
+signed off. What the release holds, as it stands:
+
+- RTL frozen at b63615c; testbench, coverage and mutants as in the table.
+- Frozen level: signed off (C14, R1); views written and checked (C14's
+  database).
+- ECO level (kit update: nine banned masters, +10% wire capacitance on
+  li1 to met3): 55 instances swapped, 81 cells resized and 200 buffers
+  added in the route's repairs, the whole block routed again; not signed
+  off (4 slew pins); views written and checked (E8's database).
+- Known limits: the SRAM's timing and power rest on its typical model
+  (estimates); the ECO level's clk_core register skew is over the plan's
+  limit for the built trees (table).
+- Release run: R1 is the build of a clean checkout, begun empty at the
+  start of a session; its frozen level is built and signed off, and its
+  ECO was running at the end of the session. `signoff run --release` has
+  not been run on it.
 
 ## Documents
 
@@ -110,7 +134,8 @@ sky130_sram_macros, all as installed on the build machine.
                        # and the ECO with the same of the ECO level
     make own-checks    # the project's own checks on the final database
     make eco           # kit update and ECO of the frozen database
-    make eco-checks    # banned cells and frozen floorplan of the ECO level
+    make eco-checks    # banned cells, frozen floorplan, hold-buffer share,
+                       # clock trees and scan flush of the ECO level
     make views         # hand-off views of both levels (make -j2 views)
     make unit-sizes    # cells and area of each unit (run S1)
     make vectors       # regenerate tb/vectors from the reference model
