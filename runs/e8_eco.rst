@@ -231,3 +231,16 @@ running in run R1's build at the end of the session.
 
 Open on the ECO level (signoff/pending): the 4 slew pins, and the clk_core
 register skew of 0.711 ns at ss.
+
+Where the skew lies (trial T7: the mean late arrival of the registers
+behind each of the 1,041 clk_core leaf drivers, at ss on E8's extraction,
+with derates, read by the flow's ``leaf_arrivals``): the median leaf is
+at 5.544 ns, the 5th percentile at 5.317 ns and the 95th at 5.703 ns. The
+20 earliest leaves, 5.102 to 5.164 ns, are all gate buffers of the
+control band (``clkbuf_4_*__f_clk_core_control_*``), and the 10 latest,
+5.810 to 5.845 ns, are leaves of the access channel between the SRAM rows
+(``clkbuf_leaf_*_clk_core_access_1``), whose longer wires gain the most
+from the added capacitance. A balance of the ECO level would therefore
+add delay in front of some 50 control-band leaves, as the flow's tree
+stage does; no such step exists in the ECO, and the hold slack of paths
+into those registers would have to be read again.

@@ -311,6 +311,15 @@ macros as openroad reports it (design area and utilization over the core).
      - n/a
      - not run
      - unchanged die
+   * - T7 clk_core leaf arrivals on E8's database (trial)
+     - 1b57171 scripts on E8's eco_final
+     - timing read only: leaves 5.102 to 5.845 ns at ss
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - unchanged die
 
 2. Records
 ==========
@@ -340,7 +349,7 @@ Each decisive run has a short record beside this table:
 - C13, E6, T4 and E7: c13_clean_build.rst
 - C14: c14_clean_build.rst
 - R1 and RP1: r1_release_run.rst
-- E8 and T6: e8_eco.rst
+- E8, T6 and T7: e8_eco.rst
 
 The main figures of the latest recorded runs (C14's frozen level, which R1 repeated, and E8's ECO level), against
 which the sign-off's record check compares later runs, are in signoff.csv. The sign-off command writes that

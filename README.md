@@ -25,8 +25,9 @@ and release 1.0 has not been made.
   (record runs/c14_clean_build.rst). Run R1, `make signoff` of a clean
   checkout of commit f833cf0 (the same flow scripts), built the same
   database byte for byte, and its sign-off and every own check passed
-  again (runs/r1_release_run.rst). The release bars (`signoff run
-  --release`) passed on C14's build (trial RP1, same record). What closed
+  again (runs/r1_release_run.rst). The release bars of `carport_seq`
+  (`signoff run --release`) passed on C14's build (trial RP1, same
+  record). What closed
   the level is the repair on the extracted route in the router's own
   session (`flow/route_repair.tcl`, plan section 9.7).
 - ECO level. Run E8, the ECO of commit f833cf0 on C14's database
