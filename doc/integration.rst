@@ -384,7 +384,11 @@ frozen database (record e8_eco.rst).
 The ECO level is not signed off. Its sign-off failed on 4 slew pins at ss,
 at 0.759 ns against 0.75 ns, on one short register net in bank 2 (E8).
 Every other check passed. The fix (a buffer beside the driver of such a
-net) is in commit 1b57171 and has not yet run in a route. The ECO does not
+net) is in commit 1b57171. Its ECO in run R1's build read 0 slew pins,
+and a sign-off of that database run by hand passed every check but the
+record of earlier figures (setup +0.059 ns, hold +0.031 ns, DRC 0, LVS
+clean; record r1_release_run.rst), so its views, also written, are the
+ones to take once the release run has signed it off. The ECO does not
 balance the clock trees, and under the new capacitance the clk_core
 register skew at ss is 0.711 ns (E8, own clock-tree check), against the
 0.625 ns that the plan sets for the built trees. Setup and hold are timed

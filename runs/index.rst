@@ -285,7 +285,8 @@ macros as openroad reports it (design area and utilization over the core).
    * - R1 release build, clean checkout
      - f833cf0, ECO of 1b57171
      - frozen level: C14's databases byte for byte, SIGNOFF PASS (28
-       checks), every own check passing; ECO running at the session's end
+       checks), every own check passing; ECO of 1b57171: 0 slew pins,
+       preview sign-off fails on the record check alone (29 pass)
      - +0.092 at ss (sign-off)
      - 0
      - +0.032 at ff (sign-off)

@@ -83,11 +83,55 @@ are not applicable (C14's clone has no copy of the locked limits to
 compare). DRC took 1,922 s. The ECO level's release bars have not been
 run.
 
-5. What is left
+5. ECO of 1b57171 in R1's build
+===============================
+
+``make eco`` ran from 18:26 to 20:45:28 in R1's build, on R1's frozen
+database (C14's byte for byte). Stages 1_start to 3_repair gave E8's
+databases byte for byte (compared by checksum; 1b57171 changes only the
+route), and 4_route repeated E8's route up to the repair: the same 113
+nets with new or changed pins, 86,305 markers after the first pass and 0
+at the end, antenna rounds of 421, 47, 13, 5 and 1 nets. The repair then read the same 225 slew pins and setup -0.1331 ns,
+resized the same 76 cells, split 195 nets halfway as E8 did, and gave the
+five short nets that E8 had left a buf_8 beside their driver (bank 2's
+grey_front[36] at 0.744 ns among them); the wires of 593 nets were
+removed, the router converged (0 markers), and two antenna rounds of 5
+and 1 nets followed. After the route its extraction read 0 slew and 0
+load pins, setup +0.0569 ns and hold +0.0306 ns (clk_core +0.057 /
++0.061, clk_data +4.631 / +0.031, clk_reg +15.919 / +0.098), so one
+round was enough. 4_route took 2 h 11 min 47, the other stages about 8
+minutes.
+
+6. Checks of R1's ECO level
+===========================
+
+``signoff run signoff/carport_seq_eco.toml -j 14`` was run by hand on
+R1's ECO level at 20:45, as a preview and without ``--record``, into a
+folder of its own (``build/signoff/eco_preview``). It gave SIGNOFF FAIL on
+the record check alone: excepted_endpoints read 51,892 against 51,890 in
+the clone's runs/signoff.csv, which held run E7's ECO rows (this commit's
+file holds E8's, 51,892). The other 29 checks passed: electrical 19 of 19
+with no slew, load or fanout pin over; slack 45 of 45, setup +0.059 ns at
+func ss (bank 0's run register to its SRAM's addr0[3]) and hold +0.031
+ns at ff; clocks (port skew 0.406 ns clk_core at ss, clock-pin slew
+149.7 ps at tt); frozen 5 of 5 against C14's database; antenna 0 nets;
+DRC (kit deck) 0 markers in 2,018 s; LVS clean (561,426 instances,
+77,849 nets, 931 ports); power 133.4 mW; utilization 46.6%. ``make
+views-eco`` on the same database then passed (abstract LEF 929 pins and
+149 straps; hand-off SDC within 0.008 ps at every port).
+
+The clock-tree and hold-share checks of 1b57171 were run on the same
+database: hold buffers 0.03% of the cell area, pass; clk_core register
+skew 0.720 ns at ss, over the plan's 0.625 ns, fail (0.221 ns at ff,
+pass); mean insertion 5.282 ns at ss and 1.956 ns at ff, pass; SRAM clock
+pins -0.367 to +0.136 ns from the register mean at ss, pass.
+
+7. What is left
 ===============
 
-At the end of the session the ECO of 1b57171 was still running in R1's
-build (section 1). The release run is then ``make signoff`` of the same
-clone brought to the release commit, which must find every stage up to
-date and runs both sign-offs and every own check, followed by ``signoff
-run --release`` on both configurations. Neither has been run.
+The release run continues in R1's build: ``make signoff`` of the clone
+brought to the release commit, which must find every stage of both levels
+up to date and runs both sign-offs and every own check, then ``make
+views`` and ``signoff run --release`` on both configurations. None of
+these has been run. Open: the ECO level's clk_core register skew
+(signoff/pending).

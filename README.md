@@ -33,16 +33,20 @@ and release 1.0 has not been made.
 - ECO level. Run E8, the ECO of commit f833cf0 on C14's database
   (runs/e8_eco.rst): 55 banned instances swapped, none left; the block
   routed again with five antenna rounds and three repairs in the route's
-  session; its sign-off passes 28 checks (slack, antenna, frozen
-  comparison, clocks, DRC, LVS and the rest) and fails on 4 slew pins at
-  ss, 0.7589 ns against 0.75 ns, on one short register net in bank 2 that
-  the repair could not split. Commit 1b57171 buffers such a net beside its
-  driver; it has not yet run in a route. Its ECO was running in R1's build
-  when this was written.
-- Open (signoff/pending): the ECO level's 4 slew pins, and its clk_core
-  register skew of 0.711 ns at ss against the plan's 0.625 ns for the
-  built trees. The ECO does not balance the trees, and the updated
-  capacitance alone takes the frozen route to 0.687 ns.
+  session; its sign-off passed 28 checks and failed on 4 slew pins at ss,
+  0.7589 ns against 0.75 ns, on one short register net in bank 2 that the
+  repair could not split. Commit 1b57171 buffers such a net beside its
+  driver. Its ECO, run in R1's build on the same frozen database, read 0
+  slew pins, setup +0.057 ns and hold +0.031 ns after one repair, and a
+  sign-off of that ECO level run by hand passed every check but the record (its
+  clone's runs/signoff.csv held E7's rows; 29 checks passed, DRC 0, LVS
+  clean, setup +0.059 ns, hold +0.031 ns) (record
+  runs/r1_release_run.rst, section 6). The ECO level is signed off only
+  by the whole `make signoff` of the release run, which has not been run.
+- Open (signoff/pending): the ECO level's clk_core register skew, 0.720
+  ns at ss (0.711 ns in E8) against the plan's 0.625 ns for the built
+  trees. The ECO does not balance the trees, and the updated capacitance
+  alone takes the frozen route to 0.687 ns.
 - Hand-off views of both levels have been written and checked (`make
   views`: C14's and E8's databases). The integration notes are in
   doc/integration.rst.
@@ -95,7 +99,9 @@ signed off. What the release holds, as it stands:
 - ECO level (kit update: nine banned masters, +10% wire capacitance on
   li1 to met3): 55 instances swapped, 81 cells resized and 200 buffers
   added in the route's repairs, the whole block routed again; not signed
-  off (4 slew pins); views written and checked (E8's database).
+  off by a whole `make signoff` yet (E8: 4 slew pins; the ECO of 1b57171
+  in R1's build passed every check but the record in a preview); views
+  written and checked (E8's and R1's ECO databases).
 - Known limits: the SRAM's timing and power rest on its typical model
   (estimates); the ECO level's clk_core register skew is over the plan's
   limit for the built trees (table).
