@@ -162,6 +162,30 @@ proc check_repair_masters {} {
 }
 route_repair_rounds 3 $::env(ECO_ANTENNA_ROUNDS) check_repair_masters
 
+#------------------------------------------------------------------------------
+# Clock balance on the extracted route
+#------------------------------------------------------------------------------
+
+# The timer holds the extraction of the route that the repairs left. The
+# skew limit is 5% of clk_core's period (plan, section 11.1); the buffers
+# aim 0.1 ns under it, for the reroute of the nets they change. The SDC's
+# late derate (1.05) is taken out of the arrivals, as in the clock-tree check.
+source [file join [file dirname [info script]] clock_balance.tcl]
+set clock_limit [expr {0.05 * [get_property [get_clocks clk_core] period]}]
+if {[clock_balance $clock_limit 0.1 1.05]} {
+    check_repair_masters
+    detailed_route_retry $route_args
+    antenna_rounds balance $::env(ECO_ANTENNA_ROUNDS)
+    route_repair_extract balance
+    route_repair_report "after the clock balance's route"
+    lassign [clock_balance_skew "after the clock balance's route" 1.05] low high
+    if {[route_repair_misses]} {
+        puts "route_repair: the clock balance's route leaves a miss, repair again"
+        route_repair_rounds 2 $::env(ECO_ANTENNA_ROUNDS) check_repair_masters
+        clock_balance_skew "after the repair" 1.05
+    }
+}
+
 write_db $::env(STAGE_OUTPUT)
 
 check_antennas -report_file [file join $reports $::env(STAGE_NAME)_antennas.rpt]

@@ -119,12 +119,7 @@ proc route_repair_split {target} {
             }
         }
         [$buffer findITerm A] connect $net
-        foreach guide [$net getGuides] {
-            set copy [odb::dbGuide_create $output [$guide getLayer] [$guide getViaLayer] \
-                          [$guide getBox] [$guide isCongested]]
-            $copy setIsJumper [$guide isJumper]
-            $copy setIsConnectedToTerm [$guide isConnectedToTerm]
-        }
+        copy_guides $net $output
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }

@@ -60,6 +60,17 @@ proc report_banned {block title} {
     return $total
 }
 
+# A new net that a buffer splits off takes a copy of the guides of the net
+# it came from, so that the router in the route's session routes it there.
+proc copy_guides {from to} {
+    foreach guide [$from getGuides] {
+        set copy [odb::dbGuide_create $to [$guide getLayer] [$guide getViaLayer] \
+                      [$guide getBox] [$guide isCongested]]
+        $copy setIsJumper [$guide isJumper]
+        $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+    }
+}
+
 # Instance masters and net connections, to find what a step changed
 proc snapshot {block} {
     set masters [dict create]
