@@ -21,7 +21,9 @@ figure was not measured again, from run P8. Each figure names the run that
 made it. "C14 sign-off" is the whole sign-off run of C14, and "C14 views"
 is ``make views-frozen`` run on C14's final database with the scripts of
 commit f833cf0; "P8 views" and "P8 sign-off" are the same on P8's
-database. The ECO level's figures come from run E8 (section 8).
+database. The ECO level's figures come from run R2, the ECO of commit
+a4eb8be on that database, which release 1.0 holds (section 8); "R2
+sign-off" and "R2 views" are its sign-off run and its ``make views-eco``.
 
 1.1 Hand-off files
 ------------------
@@ -365,8 +367,7 @@ dlygate and dlymetal delay cells, clkbuf_1, clkinv_1 and mux2_1 and adds
 10% of wire capacitance on li1 to met3. The ECO keeps the outline, pins,
 pin order, ports, macro places, keep-out and power grid of the frozen
 database, and changes only cell sizes, buffers and like swaps. The
-figures below are those of run E8, the ECO of commit f833cf0 on C14's
-frozen database (record e8_eco.rst).
+figures below are those of run R2 (record r2_release.rst).
 
 - Banned instances: 55 before (34 clkinv_1, 20 dlygate4sd3_1, 1
   clkbuf_1), none after. They were swapped for clkinv_2, the
@@ -376,53 +377,46 @@ frozen database (record e8_eco.rst).
   port's read path (-0.482 ns under the new capacitance, +0.081 ns after).
 - The whole block was routed again from its placement, since a routed
   database did not converge when routed in place. In the route's own
-  session three repairs resized 81 cells and added 200 buffers.
-- After the ECO, setup is +0.077 ns at ss and hold +0.031 ns at ff, with
-  TNS 0 (E8 sign-off). The clk_core port skew is 0.405 ns at ss and the
+  session one repair resized 76 cells and added 200 buffers.
+- The clk_core tree was balanced on the extracted route: 48 clkbuf_2
+  ahead of the control band's leaves took the register skew at ss from
+  0.720 to 0.555 ns (0.164 ns at ff), under the 0.625 ns that the plan
+  sets for the built trees. The mean insertion delay is 5.289 ns at ss
+  and 1.958 ns at ff (frozen level 5.133 and 1.903 ns).
+- After the ECO, setup is +0.059 ns at ss and hold +0.031 ns at ff, with
+  TNS 0 (R2 sign-off). The clk_core port skew is 0.254 ns at ss and the
   clock-pin slew 149.7 ps at tt, against limits of 0.5 ns and 150 ps.
-
-The ECO level is not signed off. Its sign-off failed on 4 slew pins at ss,
-at 0.759 ns against 0.75 ns, on one short register net in bank 2 (E8).
-Every other check passed. The fix (a buffer beside the driver of such a
-net) is in commit 1b57171. Its ECO in run R1's build read 0 slew pins,
-and a sign-off of that database run by hand passed every check but the
-record of earlier figures (setup +0.059 ns, hold +0.031 ns, DRC 0, LVS
-clean; record r1_release_run.rst), so its views, also written, are the
-ones to take once the release run has signed it off. The ECO does not
-balance the clock trees, and under the new capacitance the clk_core
-register skew at ss is 0.711 ns (E8, own clock-tree check), against the
-0.625 ns that the plan sets for the built trees. Setup and hold are timed
-with that skew.
 
 8.2 Views of the ECO level
 --------------------------
 
-``make views-eco`` on E8's database wrote every view of section 1.1 (E8
+``make views-eco`` on R2's database wrote every view of section 1.1 (R2
 views). The abstract LEF passed the same pin and strap check as the frozen
-level's, and the hand-off SDC agreed with the committed SDC at all 929
-signal ports in both modes and three corners, with at most 0.008 ps
-between them. The ECO level's views rest on the updated rules at every
-corner, and its ss and ff Liberty views are marked as estimates in the
-same way (section 7.1).
+level's (929 signal pins, VPWR and VGND on 149 met5 straps), and the
+hand-off SDC agreed with the committed SDC at all 929 signal ports in
+both modes and three corners, with at most 0.008 ps between them. The ECO
+level's views rest on the updated rules at every corner, and its ss and
+ff Liberty views are marked as estimates in the same way (section 7.1).
 
 The reference registers of the ECO level's hand-off SDC and the arrivals
-at their clock pins are given in the following table (E8 views). The
+at their clock pins are given in the following table (R2 views). The
 clocks arrive later than on the frozen level, because of the added wire
 capacitance, so the two levels' SDC files differ in their delays.
 
 ==============  ==========  =====================================================  ===============
 Corner          Clock       Reference register                                     Early / late ns
 ==============  ==========  =====================================================  ===============
-ss_100C_1v60    clk_core    g_bank[5].u_bank/u_refill/compute_step[1]              5.017 / 5.545
-ss_100C_1v60    clk_data    u_print_rx/stage_word[5]                               1.767 / 1.953
+ss_100C_1v60    clk_core    g_bank[5].u_bank/g_channel[3].u_channel/edge_tick[5]   5.024 / 5.553
+ss_100C_1v60    clk_data    u_print_rx/stage_word[29]                              1.767 / 1.953
 ss_100C_1v60    clk_reg     u_reg_port/hold_wdata[31]                              2.568 / 2.838
-tt_025C_1v80    clk_core    g_bank[6].u_bank/g_channel[20].u_channel/edge_tick[3]  2.806 / 3.102
-tt_025C_1v80    clk_data    u_print_rx/fifo[2][11]                                 0.988 / 1.092
+tt_025C_1v80    clk_core    g_bank[5].u_bank/g_channel[25].u_channel/edge_tick[1]  2.810 / 3.106
+tt_025C_1v80    clk_data    u_print_rx/fifo[6][3]                                  0.988 / 1.092
 tt_025C_1v80    clk_reg     u_reg_port/acknowledged                                1.455 / 1.608
-ff_n40C_1v95    clk_core    g_bank[6].u_bank/g_channel[31].u_channel/step[1]       1.858 / 2.053
-ff_n40C_1v95    clk_data    u_print_rx/fifo[2][19]                                 0.651 / 0.720
+ff_n40C_1v95    clk_core    g_bank[6].u_bank/g_channel[3].u_channel/edge_tick[1]   1.860 / 2.056
+ff_n40C_1v95    clk_data    u_print_rx/stage_word[22]                              0.651 / 0.720
 ff_n40C_1v95    clk_reg     u_reg_port/hold_addr[11]                               0.984 / 1.088
 ==============  ==========  =====================================================  ===============
 
-The chip must take the views of the level that it builds with. Until the
-ECO level is signed off, the frozen level's views are the signed-off ones.
+The chip must take the views of the level that it builds with. Both
+levels are signed off (release 1.0); the ECO level's are the ones for the
+updated kit.

@@ -771,11 +771,20 @@ clock net, so sizing cannot reach it either. In the ECO's rounds such a
 net therefore gets a buf_8 beside its driver, which takes every load
 (commit 1b57171).
 
-The ECO keeps every cell on a clock net at its master and does not
-balance the trees. On C14's route the updated capacitance alone raises
-the clk_core register skew at ss from 0.624 to 0.687 ns, over the 0.625 ns
-of section 11.1, and E8's route of the whole block gave 0.711 ns. Setup and
-hold of the ECO level are timed with that skew.
+The ECO keeps every cell on a clock net at its master. On C14's route the
+updated capacitance alone raises the clk_core register skew at ss from
+0.624 to 0.687 ns, over the 0.625 ns of section 11.1, and the ECO's route
+of the whole block gave 0.711 ns (E8) and 0.720 ns (R1). The earliest
+registers all hang on the control band's leaves, the latest on the access
+channel's (trial T7). After its repairs, the ECO's route therefore
+balances the tree on its own extraction: each leaf whose earliest
+register lies more than 0.525 ns below the latest register (0.1 ns under
+the limit) gets one clkbuf_2 ahead of its clock input, legalized alone,
+and the nets that the buffers change are routed again in the same session
+(eco/clock_balance.tcl, commit a4eb8be). In run R2 that gave 48 buffers,
+all ahead of control-band leaves, and a skew of 0.555 ns at ss on the
+route session's extraction, with setup and hold as before (record
+r2_release.rst).
 
 10. Power grid
 ==============

@@ -285,8 +285,9 @@ macros as openroad reports it (design area and utilization over the core).
    * - R1 release build, clean checkout
      - f833cf0, ECO of 1b57171
      - frozen level: C14's databases byte for byte, SIGNOFF PASS (28
-       checks), every own check passing; ECO of 1b57171: 0 slew pins,
-       preview sign-off fails on the record check alone (29 pass)
+       checks), every own check passing; ECO of 1b57171: 0 slew pins;
+       make signoff at e5a7684: SIGNOFF PASS for both configurations,
+       the ECO level's clock-tree check fails (skew 0.720 ns)
      - +0.092 at ss (sign-off)
      - 0
      - +0.032 at ff (sign-off)
@@ -321,6 +322,26 @@ macros as openroad reports it (design area and utilization over the core).
      - n/a
      - not run
      - unchanged die
+   * - T8 clock balance on R1's ECO level (trial)
+     - a4eb8be's clock balance on R1's 5_antenna
+     - 48 clkbuf_2 placed, not routed: skew 0.720 to 0.569 ns at ss in
+       placement estimates
+     - +0.057 at ss (estimate)
+     - 0
+     - +0.031 at ff (estimate)
+     - n/a
+     - not run
+     - unchanged die
+   * - R2 release 1.0: ECO of a4eb8be on the frozen database
+     - a4eb8be
+     - both levels SIGNOFF PASS, every own check, views, release bars
+       SIGNOFF PASS for both configurations; clk_core skew 0.555 ns
+     - +0.059 at ss (sign-off, new rules)
+     - 0
+     - +0.031 at ff (sign-off, new rules)
+     - 0
+     - 0 (kit deck), router 0
+     - unchanged die, 46.6%
 
 2. Records
 ==========
@@ -351,7 +372,8 @@ Each decisive run has a short record beside this table:
 - C14: c14_clean_build.rst
 - R1 and RP1: r1_release_run.rst
 - E8, T6 and T7: e8_eco.rst
+- T8 and R2: r2_release.rst
 
-The main figures of the latest recorded runs (C14's frozen level, which R1 repeated, and E8's ECO level), against
+The main figures of the latest recorded runs (C14's frozen level, which R1 and R2 repeated, and R2's ECO level), against
 which the sign-off's record check compares later runs, are in signoff.csv. The sign-off command writes that
 file in a run with ``--record``.

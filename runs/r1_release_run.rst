@@ -126,12 +126,47 @@ skew 0.720 ns at ss, over the plan's 0.625 ns, fail (0.221 ns at ff,
 pass); mean insertion 5.282 ns at ss and 1.956 ns at ff, pass; SRAM clock
 pins -0.367 to +0.136 ns from the register mean at ss, pass.
 
-7. What is left
-===============
+7. make signoff at commit e5a7684
+=================================
 
-The release run continues in R1's build: ``make signoff`` of the clone
-brought to the release commit, which must find every stage of both levels
-up to date and runs both sign-offs and every own check, then ``make
-views`` and ``signoff run --release`` on both configurations. None of
-these has been run. Open: the ECO level's clk_core register skew
-(signoff/pending).
+The clone was brought to commit e5a7684 (changes since 1b57171: records,
+README, integration notes and signoff/pending only) and ``make signoff
+JOBS=8`` was started in the same build at 21:41 and ended at about 22:42.
+No stage of either level ran: every flow
+and ECO stage kept its content hash, and the make went straight to the two
+sign-off runs and the own checks.
+
+- ``carport_seq``: SIGNOFF PASS, 28 checks pass (lock, frozen, rebuilt,
+  levels, faults and record not applicable, as in section 3). Setup
+  +0.092 ns at ss, hold +0.032 ns at ff, port skew 0.351 ns, clock-pin
+  slew 142.1 ps at tt, antenna 0, LVS clean (560,874 instances), DRC
+  (kit deck) 0 markers in 2,501 s, power 132.7 mW.
+- ``carport_seq_eco``: SIGNOFF PASS, 29 checks pass (lock, rebuilt,
+  levels, faults and record not applicable; frozen 5 of 5). Setup
+  +0.059 ns at ss, hold +0.031 ns at ff, no slew, load or fanout pin
+  over, port skew 0.406 ns, clock-pin slew 149.7 ps at tt, antenna 0, LVS
+  clean (561,426 instances), DRC 0 markers in 2,573 s, IR drop 0.051%
+  VPWR, power 133.4 mW. Both runs wrote their figures with ``--record``;
+  the ECO rows of runs/signoff.csv are this run's (setup 0.058778 ns,
+  hold 0.030698 ns).
+- Own checks of the frozen level: all pass, each bad case fails as
+  expected (clk_core skew 0.624 / 0.204 ns, scan flush 16 chains, request
+  address stage +0.278 ns, hold buffers 0.03%).
+- Own checks of the ECO level: eco-banned, eco-frozen, eco-hold-share and
+  eco-scan-flush pass and their bad cases fail; **eco-clock-tree fails**:
+  clk_core register skew 0.720 ns at ss against 0.625 ns (0.224 ns at ff,
+  pass; mean insertion 5.282 / 1.956 ns, pass). The make therefore ends
+  with an error.
+
+So one ``make signoff`` of this build gave SIGNOFF PASS for both
+configurations against the same limits, and one own check of the ECO
+level fails. ``make views`` was not run again at this commit. The clock
+balance of commit a4eb8be (trial T8, record r2_release.rst) was run in a
+build of its own, R2, which made release 1.0.
+
+As a fallback while R2's ECO ran, ``signoff run --release`` of both
+configurations was started in this build at 00:14 (``-j 2``, lower
+priority). Neither reached a verdict: the ECO level's was killed by the
+kernel's out-of-memory handler at 01:28, when 27 checks had passed and
+none had failed, and the frozen level's (26 passed, none failed) was
+stopped by hand at 01:30 to give R2's sign-off runs the memory.

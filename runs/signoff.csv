@@ -20,16 +20,16 @@ carport_seq_eco,bench_cycles,91778
 carport_seq_eco,bench_edges_per_fire,3840
 carport_seq_eco,bench_fire_end_ns,1.14696e+06
 carport_seq_eco,bench_fire_start_ns,1.09548e+06
-carport_seq_eco,cell_area_um2,728002
+carport_seq_eco,cell_area_um2,728208
 carport_seq_eco,core_area_um2,6.58697e+06
 carport_seq_eco,die_area_um2,6.69912e+06
 carport_seq_eco,excepted_endpoints,51892
 carport_seq_eco,exceptions,7
-carport_seq_eco,hold_slack_ns,0.030693
+carport_seq_eco,hold_slack_ns,0.030698
 carport_seq_eco,max_delays_ns,118.5
 carport_seq_eco,period_ns,12.5
-carport_seq_eco,power_mw,133.36
-carport_seq_eco,setup_slack_ns,0.077231
+carport_seq_eco,power_mw,133.507
+carport_seq_eco,setup_slack_ns,0.058778
 carport_seq_eco,synth_cells,59189
 carport_seq_eco,timed_endpoints,66125
-carport_seq_eco,wire_length_um,4.19289e+06
+carport_seq_eco,wire_length_um,4.19337e+06

@@ -10,54 +10,44 @@ sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture shows the routed block (met2 to met4): the channel band along the
-south edge, the two SRAM rows with the access channel between them and the
-column gaps that carry the north-south wires, the control band, and the fuse
-keep-out in the north-east corner.
+The picture shows the routed block of the frozen level (run C14, met2 to
+met4): the channel band along the south edge, the two SRAM rows with the
+access channel between them and the column gaps that carry the north-south
+wires, the control band, and the fuse keep-out in the north-east corner.
 
 ## Status
 
-The frozen level is **signed off**. The ECO level is **not signed off**,
-and release 1.0 has not been made.
+Both levels are **signed off**, and release 1.0 is made (commit a4eb8be).
 
 - Frozen level. Run C14, `make signoff` of a clean checkout of commit
   fce1e75, gave SIGNOFF PASS for `carport_seq`, and every own check passed
-  (record runs/c14_clean_build.rst). Run R1, `make signoff` of a clean
-  checkout of commit f833cf0 (the same flow scripts), built the same
-  database byte for byte, and its sign-off and every own check passed
-  again (runs/r1_release_run.rst). The release bars of `carport_seq`
-  (`signoff run --release`) passed on C14's build (trial RP1, same
-  record). What closed
-  the level is the repair on the extracted route in the router's own
-  session (`flow/route_repair.tcl`, plan section 9.7).
-- ECO level. Run E8, the ECO of commit f833cf0 on C14's database
-  (runs/e8_eco.rst): 55 banned instances swapped, none left; the block
-  routed again with five antenna rounds and three repairs in the route's
-  session; its sign-off passed 28 checks and failed on 4 slew pins at ss,
-  0.7589 ns against 0.75 ns, on one short register net in bank 2 that the
-  repair could not split. Commit 1b57171 buffers such a net beside its
-  driver. Its ECO, run in R1's build on the same frozen database, read 0
-  slew pins, setup +0.057 ns and hold +0.031 ns after one repair, and a
-  sign-off of that ECO level run by hand passed every check but the record (its
-  clone's runs/signoff.csv held E7's rows; 29 checks passed, DRC 0, LVS
-  clean, setup +0.059 ns, hold +0.031 ns) (record
-  runs/r1_release_run.rst, section 6). The ECO level is signed off only
-  by the whole `make signoff` of the release run, which has not been run.
-- Open (signoff/pending): the ECO level's clk_core register skew, 0.720
-  ns at ss (0.711 ns in E8) against the plan's 0.625 ns for the built
-  trees. The ECO does not balance the trees, and the updated capacitance
-  alone takes the frozen route to 0.687 ns.
-- Hand-off views of both levels have been written and checked (`make
-  views`: C14's and E8's databases). The integration notes are in
-  doc/integration.rst.
+  (record runs/c14_clean_build.rst). Runs R1 and R2 built the same
+  database byte for byte and signed it off again (runs/r1_release_run.rst,
+  runs/r2_release.rst). What closed the level is the repair on the
+  extracted route in the router's own session (`flow/route_repair.tcl`,
+  plan section 9.7).
+- ECO level (kit update: nine banned masters, +10% wire capacitance on
+  li1 to met3). Run R2, the ECO of commit a4eb8be on that database, gave
+  SIGNOFF PASS for `carport_seq_eco` and every own check of the ECO level
+  passed (runs/r2_release.rst): 55 banned instances swapped, none left;
+  the block routed again with one repair in the route's session and a
+  clock balance of 48 buffers ahead of the control band's clk_core
+  leaves, which took the register skew from 0.720 to 0.555 ns at ss.
+- Release 1.0: `signoff run --release` gave SIGNOFF PASS on both
+  configurations in R2's build (runs/r2_release.rst, section 7).
+- Nothing is open in signoff/pending. The SRAM's timing and power rest on
+  its typical model, so every figure with an SRAM arc is an estimate.
+- Hand-off views of both levels are written and checked (`make
+  views-frozen` and `make views-eco`, the two halves of `make views`, in
+  R2's build); the integration notes are in doc/integration.rst.
 - The RTL is frozen at commit b63615c (plan, section 13).
 
 The targets are compared with the measured results in the following table.
 The frozen level's figures come from C14's sign-off and own checks (commit
-fce1e75), which R1 repeated to the figure; the ECO level's from run E8
-(commit f833cf0 on C14's database).
+fce1e75), which R1 and R2 repeated to the figure; the ECO level's from run
+R2 (commit a4eb8be on that database).
 
-| Target | Limit | Frozen level (C14, R1) | ECO level (E8) |
+| Target | Limit | Frozen level (C14, R1, R2) | ECO level (R2) |
 |---|---|---|---|
 | Bench, all runs | pass | 14 of 14 items, RTL and routed netlist; gatesim 18 of 18 | 14 of 14; gatesim 18 of 18 |
 | Line and branch coverage | 90% | 99.8% lines, 96.6% branches | passes |
@@ -65,21 +55,21 @@ fce1e75), which R1 repeated to the figure; the ECO level's from run E8
 | Synthesized size | at most 1.5 x 74,000 | 59,189 cells, passes | same netlist |
 | Die area | at most 6,700,000 um2 | 3,266.46 x 2,050.88 um, 6,699,117 um2 | unchanged (frozen comparison passes) |
 | Global-route overflow | 0 | 0 | 0 |
-| Sign-off setup, ss | at least 0 | +0.092 ns (TNS 0) | +0.077 ns (TNS 0) |
+| Sign-off setup, ss | at least 0 | +0.092 ns (TNS 0) | +0.059 ns (TNS 0) |
 | Sign-off hold, ff | at least 0 | +0.032 ns | +0.031 ns |
-| Port registers from the mean | 0.5 ns | 0.351 ns clk_core at ss | 0.405 ns clk_core at ss |
+| Port registers from the mean | 0.5 ns | 0.351 ns clk_core at ss | 0.254 ns clk_core at ss |
 | Clock-pin slew, tt | 150 ps | 142 ps, no pin over | 149.7 ps, no pin over |
-| clk_core register skew, ss / ff | 0.625 ns (plan 11.1) | 0.624 / 0.204 ns | 0.711 / 0.221 ns, over at ss |
-| clk_core mean insertion, ss / ff | 5.7 / 2.1 ns (plan 11.2) | 5.133 / 1.903 ns | 5.281 / 1.955 ns |
-| SRAM clock pins from the register mean | 0.5 ns | -0.327 to +0.174 ns at ss | -0.366 to +0.127 ns at ss |
-| Slew and load | none over | 0 slew pins, 0 load pins at every corner | 4 slew pins at ss, worst 0.7589 ns; no load pin |
+| clk_core register skew, ss / ff | 0.625 ns (plan 11.1) | 0.624 / 0.204 ns | 0.555 / 0.164 ns |
+| clk_core mean insertion, ss / ff | 5.7 / 2.1 ns (plan 11.2) | 5.133 / 1.903 ns | 5.289 / 1.958 ns |
+| SRAM clock pins from the register mean | 0.5 ns | -0.327 to +0.174 ns at ss | -0.375 to +0.130 ns at ss |
+| Slew and load | none over | 0 slew pins, 0 load pins at every corner | 0 slew pins, 0 load pins at every corner |
 | Antenna | none | 0 nets | 0 nets |
 | DRC (kit deck), router markers | 0 | 0; router 0 | 0; router 0 |
 | LVS | clean | clean | clean |
 | Static IR drop | 3% | 0.051% VPWR, 0.035% VGND | 0.051% VPWR, 0.035% VGND |
 | Hold-buffer share | under 8% | 0.03% (20 buffers) | 0.03% (20 buffers) |
 | Banned masters (ECO) | none | n/a | none (55 swapped) |
-| Detailed route | about 1 h | R1: 1 h 50 in all (first route, three antenna rounds, the repair and its route), beside E8 | 2 h 51 for the whole block with five antenna rounds and three repairs, beside R1 |
+| Detailed route | about 1 h | R1: 1 h 50 in all (first route, three antenna rounds, the repair and its route), beside E8 | 2 h 44 for the whole block, five antenna rounds, one repair and the clock balance, beside other runs |
 
 Timing figures are the sign-off's worst path at the corner named. The SRAM
 has only a typical timing model, so every figure that includes an SRAM arc
@@ -87,28 +77,36 @@ is an estimate.
 
 ## Release 1.0
 
-Release 1.0 is to be the frozen level and the ECO level of one commit,
-both signed off by one `make signoff` of a clean checkout, with the
-hand-off views of both levels and `signoff run --release` recorded on
-both configurations. It has not been made, because the ECO level is not
-signed off. What the release holds, as it stands:
+Release 1.0 is commit a4eb8be: the frozen level and the ECO level, both
+signed off against the same locked limits, with the hand-off views of
+both levels. It was made in run R2's build (record runs/r2_release.rst).
 
 - RTL frozen at b63615c; testbench, coverage and mutants as in the table.
-- Frozen level: signed off (C14, R1); views written and checked (C14's
-  database).
-- ECO level (kit update: nine banned masters, +10% wire capacitance on
-  li1 to met3): 55 instances swapped, 81 cells resized and 200 buffers
-  added in the route's repairs, the whole block routed again; not signed
-  off by a whole `make signoff` yet (E8: 4 slew pins; the ECO of 1b57171
-  in R1's build passed every check but the record in a preview); views
-  written and checked (E8's and R1's ECO databases).
-- Known limits: the SRAM's timing and power rest on its typical model
-  (estimates); the ECO level's clk_core register skew is over the plan's
-  limit for the built trees (table).
-- Release run: R1 is the build of a clean checkout, begun empty at the
-  start of a session; its frozen level is built and signed off, and its
-  ECO was running at the end of the session. `signoff run --release` has
-  not been run on it.
+- Frozen level: C14's database; SIGNOFF PASS (C14, R1, R2) and every own
+  check; release bars SIGNOFF PASS (R2).
+- ECO level: the kit update (dont-use list of the dlygate and dlymetal
+  families, clkbuf_1, clkinv_1 and mux2_1; +10% capacitance on li1 to met3
+  in the layer RC and each corner's extraction rules) applied by
+  `make eco` to the frozen database: 55 instances swapped, 86 cells
+  resized, 248 buffers added (48 of them the clock balance), the block
+  routed again. SIGNOFF PASS, every own check, release bars SIGNOFF PASS
+  (R2). Outline, pins, pin order, macros, keep-out and power grid as in
+  the frozen database.
+- Views: GDS, abstract LEF, Liberty at ss, tt and ff (estimates where
+  they rest on the SRAM's typical model), netlists with and without
+  supply pins, SPEF per corner, stand-alone SDC per mode and corner, pin
+  order; checked by `make views` for both levels.
+- Known limits: the SRAM's timing and power are estimates (its typical
+  model only); the IR drop is static with ideal supplies at the met5 pins.
+- How it was built: R2's build started with a copy of the flow folder of
+  run R1 (`make signoff` of a clean checkout of f833cf0, whose flow
+  inputs equal a4eb8be's), so no flow stage ran in R2; `make eco`, the
+  sign-offs, own checks, views and release bars ran in R2 itself. The
+  ECO level's sign-off was run by `make signoff-eco` after the one in
+  R2's `make signoff` had been stopped by the machine running out of
+  memory (record, section 5). One whole `make signoff` gave SIGNOFF PASS
+  for both configurations in run R1 at commit e5a7684, before the clock
+  balance.
 
 ## Documents
 
@@ -139,8 +137,12 @@ sky130_sram_macros, all as installed on the build machine.
     make signoff       # route, then side by side: the whole sign-off run
                        # (--record) and every own check of the frozen level,
                        # and the ECO with the same of the ECO level
+    make signoff-frozen  # the frozen level's half of make signoff
+    make signoff-eco   # the ECO level's half: make eco, sign-off, eco-checks
     make own-checks    # the project's own checks on the final database
     make eco           # kit update and ECO of the frozen database
+    make eco-timing    # setup and hold per clock, mode and corner before and
+                       # after the ECO
     make eco-checks    # banned cells, frozen floorplan, hold-buffer share,
                        # clock trees and scan flush of the ECO level
     make views         # hand-off views of both levels (make -j2 views)
@@ -151,4 +153,6 @@ The build folder is `build/`. Each stage reruns when the content of its
 inputs changes. `make route ROUTED_REPAIR=1` puts the repair on the routed
 database (stage 5_3) between detailed routing and fill; by default fill
 starts from the detailed route (runs C10, P13). Runs repeat exactly at the pinned thread counts
-(`FLOW_THREADS` 8, `ROUTE_THREADS` 10 for detailed routing).
+(`FLOW_THREADS` 8, `ROUTE_THREADS` 10 for detailed routing, `ECO_THREADS`
+10). A sign-off run of this block holds up to 11 GB: two side by side fit
+the build machine's 48 GiB, three did not (run R2).
