@@ -22,8 +22,12 @@ made it. "C14 sign-off" is the whole sign-off run of C14, and "C14 views"
 is ``make views-frozen`` run on C14's final database with the scripts of
 commit f833cf0; "P8 views" and "P8 sign-off" are the same on P8's
 database. The ECO level's figures come from run R2, the ECO of commit
-a4eb8be on that database, which release 1.0 holds (section 8); "R2
-sign-off" and "R2 views" are its sign-off run and its ``make views-eco``.
+a4eb8be on that database (section 8); "R2 sign-off" and "R2 views" are
+its sign-off run and its ``make views-eco``. Release 1.0 is commit
+89f96bd, whose run R3, one ``make signoff`` of a clean checkout into an
+empty build, built both databases byte for byte as C14 and R2 did, with
+the same sign-off figures, and whose ``make views`` wrote the same views
+apart from dates and build paths in file headers.
 
 1.1 Hand-off files
 ------------------

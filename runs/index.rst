@@ -342,6 +342,17 @@ macros as openroad reports it (design area and utilization over the core).
      - 0
      - 0 (kit deck), router 0
      - unchanged die, 46.6%
+   * - R3 release 1.0: make signoff of a clean checkout
+     - 89f96bd
+     - both levels built from an empty build (byte for byte C14's and
+       R2's databases), SIGNOFF PASS for both configurations, every own
+       check, views, release bars SIGNOFF PASS for both
+     - frozen +0.092, ECO +0.059 at ss (sign-off)
+     - 0
+     - frozen +0.032, ECO +0.031 at ff (sign-off)
+     - 0
+     - 0 (kit deck), router 0
+     - 6,699,117 um2 die; 46.5% frozen, 46.6% ECO
 
 2. Records
 ==========
@@ -373,7 +384,8 @@ Each decisive run has a short record beside this table:
 - R1 and RP1: r1_release_run.rst
 - E8, T6 and T7: e8_eco.rst
 - T8 and R2: r2_release.rst
+- R3: r3_release.rst
 
-The main figures of the latest recorded runs (C14's frozen level, which R1 and R2 repeated, and R2's ECO level), against
+The main figures of the latest recorded runs (C14's frozen level, which R1, R2 and R3 repeated, and R2's ECO level, which R3 repeated), against
 which the sign-off's record check compares later runs, are in signoff.csv. The sign-off command writes that
 file in a run with ``--record``.

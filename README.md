@@ -17,37 +17,40 @@ wires, the control band, and the fuse keep-out in the north-east corner.
 
 ## Status
 
-Both levels are **signed off**, and release 1.0 is made (commit a4eb8be).
+Both levels are **signed off**, and release 1.0 is made (commit 89f96bd,
+run R3).
 
-- Frozen level. Run C14, `make signoff` of a clean checkout of commit
-  fce1e75, gave SIGNOFF PASS for `carport_seq`, and every own check passed
-  (record runs/c14_clean_build.rst). Runs R1 and R2 built the same
-  database byte for byte and signed it off again (runs/r1_release_run.rst,
-  runs/r2_release.rst). What closed the level is the repair on the
-  extracted route in the router's own session (`flow/route_repair.tcl`,
-  plan section 9.7).
+- Run R3, one `make signoff` of a clean checkout of commit 89f96bd into an
+  empty build folder, built both levels and gave SIGNOFF PASS for
+  `carport_seq` and for `carport_seq_eco` against the same locked limits,
+  and every own check of both levels passed (record runs/r3_release.rst).
+- Frozen level. Run C14 (`make signoff` of a clean checkout of commit
+  fce1e75) first signed it off (runs/c14_clean_build.rst); R1, R2 and R3
+  built the same database byte for byte. What closed the level is the
+  repair on the extracted route in the router's own session
+  (`flow/route_repair.tcl`, plan section 9.7).
 - ECO level (kit update: nine banned masters, +10% wire capacitance on
-  li1 to met3). Run R2, the ECO of commit a4eb8be on that database, gave
-  SIGNOFF PASS for `carport_seq_eco` and every own check of the ECO level
-  passed (runs/r2_release.rst): 55 banned instances swapped, none left;
-  the block routed again with one repair in the route's session and a
-  clock balance of 48 buffers ahead of the control band's clk_core
-  leaves, which took the register skew from 0.720 to 0.555 ns at ss.
+  li1 to met3). Run R2, the ECO of commit a4eb8be on that database, first
+  signed it off (runs/r2_release.rst); R3 built the same ECO database byte
+  for byte: 55 banned instances swapped, none left; the block routed
+  again with one repair in the route's session and a clock balance of 48
+  buffers ahead of the control band's clk_core leaves, which took the
+  register skew from 0.720 to 0.555 ns at ss.
 - Release 1.0: `signoff run --release` gave SIGNOFF PASS on both
-  configurations in R2's build (runs/r2_release.rst, section 7).
+  configurations in R3's build (runs/r3_release.rst, section 6).
 - Nothing is open in signoff/pending. The SRAM's timing and power rest on
   its typical model, so every figure with an SRAM arc is an estimate.
-- Hand-off views of both levels are written and checked (`make
-  views-frozen` and `make views-eco`, the two halves of `make views`, in
-  R2's build); the integration notes are in doc/integration.rst.
+- Hand-off views of both levels are written and checked by `make views`
+  in R3's build; the integration notes are in doc/integration.rst.
 - The RTL is frozen at commit b63615c (plan, section 13).
 
 The targets are compared with the measured results in the following table.
 The frozen level's figures come from C14's sign-off and own checks (commit
-fce1e75), which R1 and R2 repeated to the figure; the ECO level's from run
-R2 (commit a4eb8be on that database).
+fce1e75), which R1, R2 and R3 repeated to the figure; the ECO level's from
+run R2 (commit a4eb8be on that database), which R3 (commit 89f96bd)
+repeated to the figure.
 
-| Target | Limit | Frozen level (C14, R1, R2) | ECO level (R2) |
+| Target | Limit | Frozen level (C14, R1, R2, R3) | ECO level (R2, R3) |
 |---|---|---|---|
 | Bench, all runs | pass | 14 of 14 items, RTL and routed netlist; gatesim 18 of 18 | 14 of 14; gatesim 18 of 18 |
 | Line and branch coverage | 90% | 99.8% lines, 96.6% branches | passes |
@@ -69,7 +72,7 @@ R2 (commit a4eb8be on that database).
 | Static IR drop | 3% | 0.051% VPWR, 0.035% VGND | 0.051% VPWR, 0.035% VGND |
 | Hold-buffer share | under 8% | 0.03% (20 buffers) | 0.03% (20 buffers) |
 | Banned masters (ECO) | none | n/a | none (55 swapped) |
-| Detailed route | about 1 h | R1: 1 h 50 in all (first route, three antenna rounds, the repair and its route), beside E8 | 2 h 44 for the whole block, five antenna rounds, one repair and the clock balance, beside other runs |
+| Detailed route | about 1 h | R3: 1 h 47 in all (first route, three antenna rounds, the repair and its route), alone | R3: 2 h 43 for the whole block, five antenna rounds, one repair and the clock balance, beside the frozen level's sign-off |
 
 Timing figures are the sign-off's worst path at the corner named. The SRAM
 has only a typical timing model, so every figure that includes an SRAM arc
@@ -77,36 +80,36 @@ is an estimate.
 
 ## Release 1.0
 
-Release 1.0 is commit a4eb8be: the frozen level and the ECO level, both
+Release 1.0 is commit 89f96bd: the frozen level and the ECO level, both
 signed off against the same locked limits, with the hand-off views of
-both levels. It was made in run R2's build (record runs/r2_release.rst).
+both levels. It was made in run R3 (record runs/r3_release.rst): one
+`make signoff` of a clean checkout of 89f96bd, with an empty build
+folder, built both levels and gave SIGNOFF PASS for both
+configurations; `signoff run --release` then gave SIGNOFF PASS for both
+in the same build, and `make views` wrote and checked every view.
 
 - RTL frozen at b63615c; testbench, coverage and mutants as in the table.
-- Frozen level: C14's database; SIGNOFF PASS (C14, R1, R2) and every own
-  check; release bars SIGNOFF PASS (R2).
+- Frozen level: C14's database; SIGNOFF PASS (C14, R1, R2, R3) and every
+  own check; release bars SIGNOFF PASS (R3).
 - ECO level: the kit update (dont-use list of the dlygate and dlymetal
   families, clkbuf_1, clkinv_1 and mux2_1; +10% capacitance on li1 to met3
   in the layer RC and each corner's extraction rules) applied by
   `make eco` to the frozen database: 55 instances swapped, 86 cells
   resized, 248 buffers added (48 of them the clock balance), the block
-  routed again. SIGNOFF PASS, every own check, release bars SIGNOFF PASS
-  (R2). Outline, pins, pin order, macros, keep-out and power grid as in
-  the frozen database.
+  routed again. SIGNOFF PASS (R2, R3), every own check, release bars
+  SIGNOFF PASS (R3). Outline, pins, pin order, macros, keep-out and power
+  grid as in the frozen database.
 - Views: GDS, abstract LEF, Liberty at ss, tt and ff (estimates where
   they rest on the SRAM's typical model), netlists with and without
   supply pins, SPEF per corner, stand-alone SDC per mode and corner, pin
   order; checked by `make views` for both levels.
 - Known limits: the SRAM's timing and power are estimates (its typical
   model only); the IR drop is static with ideal supplies at the met5 pins.
-- How it was built: R2's build started with a copy of the flow folder of
-  run R1 (`make signoff` of a clean checkout of f833cf0, whose flow
-  inputs equal a4eb8be's), so no flow stage ran in R2; `make eco`, the
-  sign-offs, own checks, views and release bars ran in R2 itself. The
-  ECO level's sign-off was run by `make signoff-eco` after the one in
-  R2's `make signoff` had been stopped by the machine running out of
-  memory (record, section 5). One whole `make signoff` gave SIGNOFF PASS
-  for both configurations in run R1 at commit e5a7684, before the clock
-  balance.
+- Earlier release runs: R2 (commit a4eb8be, the same RTL, scripts and
+  configurations as 89f96bd) gave the same verdicts in a build that had
+  started from a copy of R1's flow folder, with the ECO level's sign-off
+  run a second time after the machine ran out of memory
+  (runs/r2_release.rst). R3 repeats it from an empty build in one make.
 
 ## Documents
 
