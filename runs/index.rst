@@ -384,7 +384,7 @@ Each decisive run has a short record beside this table:
 - R1 and RP1: r1_release_run.rst
 - E8, T6 and T7: e8_eco.rst
 - T8 and R2: r2_release.rst
-- R3: r3_release.rst
+- R3 and T9: r3_release.rst
 
 The main figures of the latest recorded runs (C14's frozen level, which R1, R2 and R3 repeated, and R2's ECO level, which R3 repeated), against
 which the sign-off's record check compares later runs, are in signoff.csv. The sign-off command writes that

@@ -119,6 +119,15 @@ endpoints); after, clk_core +0.057 ns, clk_data +4.629 ns and clk_reg
 +15.933 ns at func ss, hold +0.061, +0.031 and +0.095 ns at func ff, TNS
 0 in both modes.
 
+Each of those reports also says "annotation: 3983 drivers without
+parasitics" (R2's the same). Trial T9 read R3's ECO database with its
+slow SPEF in OpenROAD, listed the unannotated drivers
+(``report_parasitic_annotation -report_unannotated``) and looked at the
+net of each: 3,346 are register Q_N outputs, 509 clock-tree dummy loads
+(``clkload*``) and 128 tie-cell outputs, and none of the 3,983 nets has
+an input pin or a port on it, so no timed path runs through them. The
+sign-off's parasitics check passed on both levels.
+
 4. Sign-off and own checks of the ECO level
 ===========================================
 
