@@ -252,6 +252,18 @@ no edge tick left from the previous fire cycle can match. A channel is armed
 only by a write-back that delivers a valid edge, and it is disarmed by its
 match.
 
+The channel's registers are clocked through two clock gates. The refill gate
+opens for a write-back to the channel and for the start pulse, and clocks
+the 22 bits that a write-back loads (next_rail to last). The state gate
+clocks the other 10 bits (rail, armed, done, request, grey_front and
+grey_back). It opens in a cycle with the start pulse, a write-back to the
+channel, a set request, an armed channel in a run, or a grey load, swap or
+clear. In any other cycle none of the 10 bits can change: no match can
+occur, a request can only be set by the start pulse or a match, and armed
+and done change only on those terms. The gate therefore removes only clock
+edges that would load the value already held. Both gates are opened by
+``scan_en`` (section 2.4).
+
 4.3 Match
 ---------
 
@@ -517,12 +529,15 @@ With W = 1.6 H, the area left outside the keep-out is
 
     A = W H - (0.2 W + 10)(0.25 H + 10) = 1.52 H^2 - 5.7 H - 100 (um^2).
 
-The outline is computed by the floorplan script from the synthesized cell
-area, so it moves with the netlist. The eight SRAMs take 8 x 683.1 x 416.54 =
+The outline was computed from the synthesized cell area up to RTL freeze,
+and has been fixed since, so that a later netlist changes the utilization
+and not the outline. The eight SRAMs take 8 x 683.1 x 416.54 =
 2.276 mm2. The first synthesis gave 59,197 instances, of which 59,189 are
 standard cells with 0.469 mm2 (section 8.1). With the taps, which take 1.6%
 of the rows outside the SRAMs, A must be 6.25 mm2. That gave a core of
-3,246.22 by 2,029.12 um and a die of 3,266.46 by 2,050.88 um.
+3,246.22 by 2,029.12 um and a die of 3,266.46 by 2,050.88 um. With the 256 channel
+state gates of release 1.1 (section 4.2), the same core is 45.2% utilized
+at the floorplan.
 
 9.2 Bands
 ---------
@@ -808,7 +823,7 @@ clkbuf_16 every 400 um on the way to their sinks' centre (one for clk_data,
 five for clk_reg, whose pin is on the north edge far from the register
 port's registers). Built from the pin itself, the clk_reg tree's first
 buffer sat at the sinks' centre and the port drove 0.32 pF to it, 2.4 ns of
-slew at ss_100C_1v60 on global-route parasitics (run P10). clk_core has 10,705 registers, 264 clock
+slew at ss_100C_1v60 on global-route parasitics (run P10). clk_core has 10,705 registers, 520 clock
 gates and 16 SRAM clock pins spread over the whole core, with the SRAM rows
 between its three bands, so its tree is laid out by the flow (clock-tree
 stage) as a trunk, taps and local trees.
@@ -823,36 +838,47 @@ stage) as a trunk, taps and local trees.
   along the band to its taps, with a buffer at the centre of each half. A
   repeater is placed every 400 um at most. The trunk therefore runs only
   through the bands and the middle gap, never across an SRAM.
-- Local trees. The tree builder builds a tree under each tap only
-  (``-clk_nets`` with the tap nets and the two port roots), so it leaves the
-  trunk as placed. It treats a clock gate as a sink like a register
+- Branches. Each tap drives two branch buffers, clkbuf_16 at the centroid
+  of their sinks: one for the tap's clock gates and one for its ungated
+  registers.
+- Local trees. The tree builder builds a tree under each branch buffer only
+  (``-clk_nets`` with the branch nets and the two port roots), so it leaves
+  the trunk as placed. It treats a clock gate as a sink like a register
   (``-no_insertion_delay``). Its own default, which gives gates a separate
   tree balanced by an insertion-delay estimate, spread the gates' clock pins
   over 0.8 ns. Sinks are clustered (``-sink_clustering_enable``) with
-  clkbuf_4, clkbuf_8 and clkbuf_16, and no non-default rule is applied,
-  because repair after the tree stopped on one.
-- Clock gates. Each gate drives clkbuf_16 buffers at the centre of its 22
-  or 32 registers, with no other tree behind them. Driven by the gates alone (as
-  sdlclkp_4), those registers saw 456 ps of clock slew at tt_025C_1v80 (run
-  P9). A gate and its buffer take more than one leaf stage, so after the
-  trees are built each gate moves from its leaf net to the net above,
-  beside the leaf buffers, and the balancing lifts the other leaves to it.
-  Two levels up, 42 gates and buffers shared one net, and the gates' clock
-  pins saw 0.68 ns of slew at ss_100C_1v60 (run T1). On the first route of
-  run C10, the registers behind 19 of the 264 gate buffers still saw up to
-  173 ps at tt_025C_1v80 (limit 150 ps), each of those nets at 0.238 ns or
-  more at ss_100C_1v60. A gate with more than 16 registers (all 264 have 22
-  to 32) therefore drives two clkbuf_16, each for the half of its registers
-  on its side of their median along the longer side of their box; on the
-  route of run P11 no register clock pin was over 150 ps at tt.
+  clkbuf_4, clkbuf_8 and clkbuf_16. No non-default rule is applied, because
+  repair after the tree stopped on one, and no dummy loads are added
+  (``-dont_use_dummy_load``), because those of release 1.0 loaded the leaf
+  nets for about 1.2 mW on the workload (run T10).
+- Clock gates. Each gate drives clkbuf_16 buffers at the centre of its
+  registers, with no other tree behind them. Driven by the gates alone (as
+  sdlclkp_4), 22 to 32 registers saw 456 ps of clock slew at tt_025C_1v80
+  (run P9). On the first route of run C10, the registers behind 19 of the
+  264 single gate buffers still saw up to 173 ps at tt_025C_1v80 (limit
+  150 ps), each of those nets at 0.238 ns or more at ss_100C_1v60. A gate
+  with more than 16 registers (the refill gates with 22 and the pick gates
+  with 32) therefore drives two clkbuf_16, each for the half of its
+  registers on its side of their median along the longer side of their box,
+  and a channel state gate drives its 10 registers through one. On the route
+  of run P11 no register clock pin was over 150 ps at tt.
 - SRAM clock pins. Each pin leaves the net before the trees are built and
   gets a clkbuf_8 of its own beside the macro, driven from the net two
   levels above the nearest leaf or tap buffer.
-- Balancing. The arrivals are then evened out with chains of clkbuf_2
-  (about 0.16 ns each at ss_100C_1v60): first in front of the taps, toward
-  the latest tap, then in three rounds in front of each leaf driver, toward
-  the 90th percentile of the leaf arrivals, and in front of the SRAM clock
-  drivers, toward the register mean. Delay is only ever added.
+- Balancing. A gated register's clock passes a gate and a gate buffer
+  where an ungated register's passes one leaf buffer, about 0.5 ns more at
+  ss_100C_1v60. That difference is taken once for each tap, by a chain of
+  clkbuf_2 (about 0.16 ns each at ss_100C_1v60) in front of its ungated
+  branch buffer, in the same step that brings the mean register arrival of
+  every branch up to that of the latest branch. Three rounds then add
+  clkbuf_2 in front of single leaf drivers whose registers arrive early,
+  toward the 90th percentile of the leaf arrivals, and in front of the SRAM
+  clock drivers, toward the register mean. Delay is only ever added.
+
+Release 1.0 had no branches. Each gate moved one level up its tap's tree,
+beside the leaf buffers, and the balancing lifted every ungated leaf by
+0.8 to 1.1 ns, which took 2,560 delay buffers and 6.9 mW of the 49.2 mW
+of logic power on the workload (section 11.5).
 
 The project's limits for the built trees are given in the following table.
 They are checked at both corners on the extracted layout.
@@ -934,6 +960,31 @@ the dwell and range compares, about 6 ns), the pick (32-way round-robin
 arbiter, step multiplexer and about 1 mm of wire to the SRAM address pins,
 about 6 ns) and the match (bank tick to 352 comparator inputs, equality and
 rail register, about 4 ns).
+
+11.5 Clock power
+----------------
+
+Power is taken at tt_025C_1v80 on the workload run of section 12, and the
+logic power is the total less the SRAMs' Liberty power and the 6 mW
+estimate for each SRAM (section 10). Its limit is 36.0 mW at both levels.
+In release 1.0 the sign-off gave 49.17 mW of logic power, of which the
+clk_core tree took about 28 mW and the register clock pins 18.3 mW,
+because 4,817 clk_core registers were clocked in every cycle, and most of
+the workload is spent programming the SRAMs while the channels hold their
+state.
+
+Release 1.1 cuts that power at two causes. The channel state gate (section
+4.2) puts 2,560 of the ungated registers behind a gate that is open in
+4.2% of the workload's cycles, and the branches of section 11.1 replace the
+per-leaf delay chains by one chain for each tap.
+
+Choices are ranked before routing, on the database after the tree and its
+repair, by ``make clock-power``. It counts the share of workload cycles in
+which each clock gate is open (``make gate-duty``, a counter bound into
+every gate), and takes the power with placement parasitics at
+tt_025C_1v80, each gated clock toggling in that share of cycles. On the
+1.0 database it gave 48.15 mW against the sign-off's 49.17 mW on the
+routed layout.
 
 12. Verification
 ================
@@ -1030,7 +1081,8 @@ corner.
 13. RTL freeze
 ==============
 
-The RTL is frozen at commit b63615c, the last commit that changed it. After
-the freeze an RTL change needs a reason from a report, a review finding or a
-failing test, and names it in its commit.
+The RTL was frozen at commit b63615c. After the freeze an RTL change needs a
+reason from a report, a review finding or a failing test, and names it in
+its commit. Release 1.1 changes one unit for the power report of release
+1.0 (section 11.5): seq_channel gains the state gate of section 4.2.
 

@@ -110,3 +110,9 @@ min    = 3840
 [[goal]]
 figure = "die_area_um2"
 max    = 6700000
+
+# Power of the logic on the workload, the SRAM estimate left out
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 36.0
