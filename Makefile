@@ -18,6 +18,7 @@ include flow/flow.mk
 include eco/eco.mk
 include scripts/sim_checks.mk
 include scripts/layout_checks.mk
+include scripts/gating.mk
 
 # The ECO starts from the flow's final database unless another is given
 ifeq ($(ECO_START_DB),$(FINAL_DB))
@@ -132,7 +133,7 @@ CI_DB := $(FLOW_BUILD)/3_2_scan_chains.odb
 
 test: ci
 
-ci: vectors-check mutants reset-xcheck reset-xcheck-bad
+ci: vectors-check mutants reset-xcheck reset-xcheck-bad gate-proof gate-proof-bad
 	$(MAKE) PLACED_DB=$(CI_DB) early check-floorplan check-floorplan-bad
 
 clean:

@@ -24,23 +24,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Taps (taps.tcl) stand one every 28 um along each row, on the area that
-# the macros leave.
-set tap [[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
-set tap_share [expr {[$tap getWidth] / double($dbu) / 28.0}]
-
-# With W = 1.6 H, the area outside the keep-out is
-# W H - (0.2 W + 10)(0.25 H + 10) = 1.52 H^2 - 5.7 H - 100, and it must hold
-# the cells, taps and macros at 45% utilization.
-set utilization 0.45
-set usable [expr {($cell_area + (1 - $tap_share) * $macro_area) / ($utilization - $tap_share)}]
-set height [expr {(5.7 + sqrt(5.7 * 5.7 + 4 * 1.52 * (100.0 + $usable))) / (2 * 1.52)}]
-set width  [expr {1.6 * $height}]
-
+# The core was sized at RTL freeze for 45% utilization outside the keep-out
+# (W = 1.6 H, with the taps at one every 28 um of row). It stays fixed since,
+# so later netlists change the utilization and not the outline.
 set site_width 0.46
 set row_height 2.72
-set width  [expr {round($width / $site_width) * $site_width}]
-set height [expr {round($height / $row_height) * $row_height}]
+set width  [expr {7057 * $site_width}]
+set height [expr {746 * $row_height}]
 
 # The margin is a whole number of rows and sites, so the core stays on grid.
 set margin_x [expr {22 * $site_width}]
@@ -53,7 +43,11 @@ initialize_floorplan -site unithd \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
 source $::env(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
 
-puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+set tap [[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
+set tap_share [expr {[$tap getWidth] / double($dbu) / 28.0}]
+set usable [expr {$width * $height - (0.2 * $width + 10) * (0.25 * $height + 10)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, utilization %.1f%% with taps" $cell_area $macro_area \
+    [expr {100.0 * ($cell_area + (1 - $tap_share) * $macro_area + $tap_share * $usable) / $usable}]]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $width $height $die_width $die_height]
 
 #------------------------------------------------------------------------------

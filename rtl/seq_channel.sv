@@ -42,6 +42,10 @@ module seq_channel (
   logic       request_next;
   logic       refill_enable;
   logic       refill_clock;
+  logic       state_enable;
+  logic       state_clock;
+  logic       grey_enable;
+  logic       grey_clock;
 
   // ==========================================================================
   // Tick compare
@@ -50,10 +54,36 @@ module seq_channel (
   assign match = run & armed & (edge_tick == tick);
 
   // ==========================================================================
+  // State clock gates
+  // ==========================================================================
+
+  // Outside these terms rail, armed, done and request hold: nothing can match
+  // unless the channel is armed in a run, and a request falls only while set.
+  assign state_enable = start | write_select | request | (run & armed);
+
+  seq_clock_gate u_state_gate (
+    .clock       (clk_core),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gated_clock (state_clock)
+  );
+
+  // The grey levels have a gate of their own, so that the placer does not
+  // pull them to the rail registers along a shared clock net.
+  assign grey_enable = grey_load | grey_swap | grey_clear;
+
+  seq_clock_gate u_grey_gate (
+    .clock       (clk_core),
+    .enable      (grey_enable),
+    .test_enable (scan_en),
+    .gated_clock (grey_clock)
+  );
+
+  // ==========================================================================
   // Rail register
   // ==========================================================================
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge state_clock or negedge rst_n) begin
     if (!rst_n) begin
       rail <= '0;
     end else if (match & rail_switch) begin
@@ -93,7 +123,7 @@ module seq_channel (
   assign done_next    = ~start & (done | (match & last) | (write_select & ~write_arm));
   assign request_next = run & (start | (match & ~last) | (request & ~grant));
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge state_clock or negedge rst_n) begin
     if (!rst_n) begin
       armed   <= 1'b0;
       done    <= 1'b0;
@@ -111,7 +141,7 @@ module seq_channel (
 
   // A word broadcast with a swap or clear is taken after it, into the new
   // back level.
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge grey_clock or negedge rst_n) begin
     if (!rst_n) begin
       grey_front <= '0;
       grey_back  <= '0;
