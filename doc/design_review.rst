@@ -125,3 +125,121 @@ test or run that covers it.
      - The sum and its compares are 14 bits signed, and the model uses
        unbounded integers.
      - bench run steps: 2,040 + 2,047 + 15 + 16 gives done with no fault
+
+2. Release 1.1 clocking
+=======================
+
+The clock gating and the clk_core tree of release 1.1 (plan sections 4.2,
+9.1, 11.1, 11.5 and 13) were reviewed from the requirements and the plan
+alone, before any route of the new design, by working the cases of gate
+slew, skew between gated and ungated registers, scan shift through the new
+gates, hold at ff_n40C_1v95 and the state gate's enable. The review read the
+plan as it stood with one state gate over all 10 state bits. Findings C1 to
+C12 are given below with the fix that followed and the test or run that
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The new tap level adds a stage, so the mean clk_core insertion may
+       pass the 5.7 ns target of section 11.2 at ss_100C_1v60 and 2.1 ns at
+       ff_n40C_1v95, and the output ports lose the same time.
+     - high
+     - The tap level is not a stage of its own: a slice's two taps hang on
+       one trunk net (run T17). Section 11.2 is derived again for the 1.1
+       tree.
+     - clock-tree check (mean insertion) and the sign-off's port budgets at
+       both corners on the frozen route (run C15)
+   * - C2
+     - One chain a tap leaves up to 0.08 ns of the 0.16 ns step, the three
+       gate kinds load their gates differently, and a gated tap that is
+       early has nothing to lift it, so the register skew may pass 0.625 ns.
+     - high
+     - Every tap, gated or not, is lifted to the latest tap's mean, and
+       the rounds add delay ahead of gate buffers as well as leaf buffers,
+       toward the 98th percentile of the leaf arrivals (run T17: 0.254 ns
+       of register skew on placement parasitics, as in release 1.0).
+     - clock-tree check (register skew) at both corners on the frozen route
+       (run C15)
+   * - C3
+     - The chain and the gate path scale differently between corners, so
+       the gated and ungated registers may move apart by about 0.03 ns at
+       ff_n40C_1v95, on short paths such as the grey broadcast into
+       grey_back and the start pulse into the state bits.
+     - medium
+     - Hold is repaired after the tree with both corners loaded, with a
+       0.05 ns margin, as in release 1.0.
+     - the sign-off's hold at ff_n40C_1v95 in func and shift, and the
+       hold-share check, on the frozen route (run C15)
+   * - C4
+     - Built as the setting event, the request term would keep a granted
+       request set, so a channel would be refilled twice and skip an edge.
+     - medium
+     - The term is the request register itself, and section 4.2 names how
+       each bit is cleared.
+     - gate-proof (each state and grey register reloads its value whenever
+       its gate's enable is low), which fails without the request term
+       (gate-proof-bad); bench run steps
+   * - C5
+     - The grey clear term was not named, and a clear that is not a term
+       of the enable would leave stale levels after a data reset.
+     - medium
+     - The grey gate opens on the bank's grey load, swap and clear, the
+       only signals that change those registers, and the data reset clears
+       them asynchronously, which needs no clock.
+     - gate-proof; bench runs frames and reset_min
+   * - C6
+     - An armed term qualified by a run signal that is a cycle out of step
+       with the bank's tick would lose the match at tick L-1.
+     - medium
+     - The term uses the same ``run`` and armed signals as the match.
+     - gate-proof; bench runs steps and sweep
+   * - C7
+     - Nothing after the tree repairs a register clock pin, and the kit
+       update adds capacitance on the gate buffers' nets.
+     - medium
+     - The state and grey gates drive 6 and 4 registers through one
+       clkbuf_16, lighter than the 11 and 16 that passed in release 1.0.
+     - the sign-off's clock-pin slew at tt_025C_1v80 on the frozen route
+       (run C15) and on the ECO level
+   * - C8
+     - The plan gave no power figure for 1.1 against the 36.0 mW limit.
+     - medium
+     - Section 11.5 gives the clock-power figures of the ranked choices.
+     - make clock-power on the clock-tree database (runs T10 to T17); the
+       sign-off's power on the routed layout (run C15)
+   * - C9
+     - Release 1.1 changes the RTL and the tree after the freeze, so it is
+       neither the frozen database of 1.0 nor an ECO of it.
+     - medium
+     - Section 13 makes 1.1 a new frozen design, rebuilt and signed off,
+       with the kit-update ECO made again on it by the same scripts.
+     - make signoff of both levels
+   * - C10
+     - The SRAM clock drivers' source and their 0.5 ns limit after the
+       change were not stated.
+     - low
+     - The drivers take their clock two levels above the nearest leaf or
+       tap of the new taps, and the rounds lift them toward the register
+       mean as before.
+     - clock-tree check (SRAM clock pins) at both corners (run C15)
+   * - C11
+     - Section 9.6 sent scan_mode to the clock gates, where the RTL and
+       section 2.4 use scan_en.
+     - low
+     - Section 9.6 is corrected: scan_en drives the test enable of every
+       gate.
+     - the sign-off's shift-mode timing; scan-flush on the final netlist
+   * - C12
+     - Names and counts of the changed sections were left from 1.0 (branch
+       buffers, one gate a channel, the utilization of section 9.1).
+     - low
+     - The sections are restated for 1.1.
+     - check-floorplan (45.2% against 45 +-2%)

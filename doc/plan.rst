@@ -252,17 +252,27 @@ no edge tick left from the previous fire cycle can match. A channel is armed
 only by a write-back that delivers a valid edge, and it is disarmed by its
 match.
 
-The channel's registers are clocked through two clock gates. The refill gate
-opens for a write-back to the channel and for the start pulse, and clocks
-the 22 bits that a write-back loads (next_rail to last). The state gate
-clocks the other 10 bits (rail, armed, done, request, grey_front and
-grey_back). It opens in a cycle with the start pulse, a write-back to the
-channel, a set request, an armed channel in a run, or a grey load, swap or
-clear. In any other cycle none of the 10 bits can change: no match can
-occur, a request can only be set by the start pulse or a match, and armed
-and done change only on those terms. The gate therefore removes only clock
-edges that would load the value already held. Both gates are opened by
-``scan_en`` (section 2.4).
+The channel's registers are clocked through three clock gates, each of
+which removes only clock edges that would load the value already held.
+
+- The refill gate opens for a write-back to the channel (its write select)
+  and for the start pulse, and clocks the 22 bits that a write-back loads
+  (next_rail to last).
+- The state gate clocks rail, armed, done and request. It opens with the
+  start pulse, the write select, the request bit while it is set, and armed
+  while ``run`` is high. Without these, no match can occur (a match needs
+  ``run`` and armed, the same signals), so rail holds, and armed, done and
+  request have no term that changes them. A request that is set is cleared
+  on its grant or when ``run`` falls, in a cycle where the gate is open
+  because the bit is set.
+- The grey gate clocks grey_front and grey_back, and opens with the grey
+  load, swap and clear of the bank, the only signals that change them. The
+  grey levels have a gate of their own because they are placed near the
+  access channel, away from the rail registers, and a shared gated clock
+  net pulled the two groups together in global placement (run T14).
+
+Every gate is opened by ``scan_en`` (section 2.4), and the asynchronous
+reset of the state and grey registers needs no clock.
 
 4.3 Match
 ---------
@@ -626,8 +636,8 @@ centre of the tree, and the mean insertion delay at ss_100C_1v60 was
 9.6 Test-mode nets
 ------------------
 
-scan_en reaches all 11,139 scan flops and scan_mode every clock gate and
-reset bypass. Both are built as buffer trees before any repair, whatever the
+scan_en reaches all 11,139 scan flops and the test enable of every clock
+gate, and scan_mode every reset bypass. Both are built as buffer trees before any repair, whatever the
 case analysis of the flow's sessions: a buf_4 for each group of up to 24
 sinks in a 150 um tile, and a buf_8 for each group of up to 16 of those in a
 1,000 um tile, all fed from the port buffer. The flow's sessions hold
@@ -823,26 +833,27 @@ clkbuf_16 every 400 um on the way to their sinks' centre (one for clk_data,
 five for clk_reg, whose pin is on the north edge far from the register
 port's registers). Built from the pin itself, the clk_reg tree's first
 buffer sat at the sinks' centre and the port drove 0.32 pF to it, 2.4 ns of
-slew at ss_100C_1v60 on global-route parasitics (run P10). clk_core has 10,705 registers, 520 clock
-gates and 16 SRAM clock pins spread over the whole core, with the SRAM rows
-between its three bands, so its tree is laid out by the flow (clock-tree
-stage) as a trunk, taps and local trees.
+slew at ss_100C_1v60 on global-route parasitics (run P10).
 
-- Taps. Each register and clock gate is assigned by its position to a tap of
-  its band: eight in the channel band (one for each bank's slice), four in
-  the access channel and four in the control band. A tap is a clkbuf_16 at
-  the centroid of its sinks.
+clk_core has 10,705 registers, 776 clock gates and 16 SRAM clock pins
+spread over the whole core, with the SRAM rows between its three bands, so
+its tree is laid out by the flow (clock-tree stage) as a trunk, taps and
+local trees.
+
+- Taps. Each register and clock gate is assigned by its position to a
+  slice of its band: eight in the channel band (one for each bank), four in
+  the access channel and four in the control band. A slice has two taps,
+  clkbuf_16 at the centroids of its clock gates and of its ungated
+  registers, both driven from one trunk net that ends at the slice's
+  centroid. A slice without clock gates has only the second.
 - Trunk. A root buffer sits at the pin in the middle of the south edge.
   From it, one spine for each band runs north through the middle column gap
   to the band's centre line, and a binary tree of clkbuf_16 buffers spreads
   along the band to its taps, with a buffer at the centre of each half. A
   repeater is placed every 400 um at most. The trunk therefore runs only
   through the bands and the middle gap, never across an SRAM.
-- Branches. Each tap drives two branch buffers, clkbuf_16 at the centroid
-  of their sinks: one for the tap's clock gates and one for its ungated
-  registers.
-- Local trees. The tree builder builds a tree under each branch buffer only
-  (``-clk_nets`` with the branch nets and the two port roots), so it leaves
+- Local trees. The tree builder builds a tree under each tap only
+  (``-clk_nets`` with the tap nets and the two port roots), so it leaves
   the trunk as placed. It treats a clock gate as a sink like a register
   (``-no_insertion_delay``). Its own default, which gives gates a separate
   tree balanced by an insertion-delay estimate, spread the gates' clock pins
@@ -860,25 +871,30 @@ stage) as a trunk, taps and local trees.
   with more than 16 registers (the refill gates with 22 and the pick gates
   with 32) therefore drives two clkbuf_16, each for the half of its
   registers on its side of their median along the longer side of their box,
-  and a channel state gate drives its 10 registers through one. On the route
-  of run P11 no register clock pin was over 150 ps at tt.
+  and a channel state or grey gate drives its 6 or 4 registers through
+  one, which gives all gated registers the same two stages below the
+  gate. On the route of run P11 no register clock pin was over 150 ps at
+  tt.
 - SRAM clock pins. Each pin leaves the net before the trees are built and
   gets a clkbuf_8 of its own beside the macro, driven from the net two
   levels above the nearest leaf or tap buffer.
 - Balancing. A gated register's clock passes a gate and a gate buffer
   where an ungated register's passes one leaf buffer, about 0.5 ns more at
-  ss_100C_1v60. That difference is taken once for each tap, by a chain of
-  clkbuf_2 (about 0.16 ns each at ss_100C_1v60) in front of its ungated
-  branch buffer, in the same step that brings the mean register arrival of
-  every branch up to that of the latest branch. Three rounds then add
-  clkbuf_2 in front of single leaf drivers whose registers arrive early,
-  toward the 90th percentile of the leaf arrivals, and in front of the SRAM
-  clock drivers, toward the register mean. Delay is only ever added.
+  ss_100C_1v60. That difference is taken once for each slice, by a chain
+  of clkbuf_2 (about 0.16 ns each at ss_100C_1v60) in front of its ungated
+  tap, in the same step that brings the mean register arrival of every
+  tap, gated or not, up to that of the latest tap. Three rounds then add
+  clkbuf_2 in front of single leaf drivers (leaf buffers and gate buffers)
+  whose registers arrive early, toward the 98th percentile of the leaf
+  arrivals (the 90th in release 1.0), and in front of the SRAM clock
+  drivers, toward the register mean. Delay is only ever added.
 
-Release 1.0 had no branches. Each gate moved one level up its tap's tree,
-beside the leaf buffers, and the balancing lifted every ungated leaf by
-0.8 to 1.1 ns, which took 2,560 delay buffers and 6.9 mW of the 49.2 mW
-of logic power on the workload (section 11.5).
+Release 1.0 had one tap a slice. Each gate moved one level up its tap's
+tree, beside the leaf buffers, and the balancing lifted every ungated leaf
+by 0.8 to 1.1 ns with 2,560 delay buffers, 6.9 mW of the 49.2 mW of logic
+power on the workload (section 11.5). In release 1.1 most of the delay
+buffers stand ahead of gate buffers, behind the gates, where they switch
+only in the gates' open cycles.
 
 The project's limits for the built trees are given in the following table.
 They are checked at both corners on the extracted layout.
@@ -932,11 +948,20 @@ The mean clk_core insertion grew by 0.261 ns at ss_100C_1v60 (3.6%) and by
 0.086 ns at ff_n40C_1v95, and the register skew by 0.078 and 0.025 ns. The
 banned cells are swapped for the next size up, which is about as fast.
 
-The frozen design is therefore to close with at least 0.6 ns of setup slack
-on clk_core at ss_100C_1v60 and 0.1 ns on the other clocks, 0.02 ns of hold
-slack at ff_n40C_1v95, and 0.1 ns of the clk_core skew limit in hand. The
-shorter trunk of section 11.1 takes about a third off the insertion delay
-that the 10% acts on.
+The ECO of release 1.0 (run R2, on the frozen database of run C14) showed
+what the update takes and what repairs it. The frozen design closed with
++0.092 ns of setup at ss_100C_1v60 and a register skew of 0.624 ns. Under
+the updated rules its setup fell to -0.482 ns on 8 register-port endpoints
+and its skew rose to 0.687 ns, and the ECO's repair (9 cells sized up before
+its route, and three repair rounds on the new route) and its clock balance
+(48 clkbuf_2 ahead of the earliest leaves) brought them to +0.057 ns and
+0.555 ns. Hold moved by at most 4 ps at ff_n40C_1v95. The frozen design is
+therefore to close with positive setup slack at every corner, 0.02 ns of
+hold slack at ff_n40C_1v95 and a register skew within the limit of section
+11.1, and the ECO repairs setup and skew on its own route. An earlier form
+of this section asked for 0.6 ns of setup slack and 0.1 ns of the skew limit
+in hand, from run K1 on the P8 database, which R2 showed the ECO does not
+need.
 
 11.4 clk_core budget
 --------------------
@@ -984,7 +1009,37 @@ which each clock gate is open (``make gate-duty``, a counter bound into
 every gate), and takes the power with placement parasitics at
 tt_025C_1v80, each gated clock toggling in that share of cycles. On the
 1.0 database it gave 48.15 mW against the sign-off's 49.17 mW on the
-routed layout.
+routed layout (run T10). The gates' open shares on the workload are given
+in the following table.
+
+============  =====  ================  ===================================
+Gate          Count  Open cycles       Registers behind each
+============  =====  ================  ===================================
+refill        256    0.03%             22 (next_rail to last)
+state         256    4.22%             6 (rail, armed, done, request)
+grey          256    0.01%             4 (grey_front, grey_back)
+pick          8      1.05%             32
+============  =====  ================  ===================================
+
+The estimates of release 1.0 and of the chosen design (run T17) at the
+clock-tree stage are given in the following table, by the part of the
+design that takes the power.
+
+===============================  =========  =========
+Part (mW)                        1.0 (T10)  1.1 (T17)
+===============================  =========  =========
+registers                        18.47      8.23
+local trees                      18.71      11.34
+delay chains                     6.96       2.32
+trunk, taps and other buffers    2.27       2.81
+clock gates                      0.53       1.55
+other logic                      1.22       0.00
+logic power                      48.15      26.25
+===============================  =========  =========
+
+The dummy loads that the tree builder added in release 1.0 account for the
+other logic of T10. The routed figures of both levels are given in the
+records of their runs.
 
 12. Verification
 ================
@@ -1084,5 +1139,8 @@ corner.
 The RTL was frozen at commit b63615c. After the freeze an RTL change needs a
 reason from a report, a review finding or a failing test, and names it in
 its commit. Release 1.1 changes one unit for the power report of release
-1.0 (section 11.5): seq_channel gains the state gate of section 4.2.
+1.0 (section 11.5): seq_channel gains the state and grey gates of section
+4.2. Release 1.1 is therefore a new frozen design. It is rebuilt and signed
+off from a clean checkout, and the kit-update ECO is made again on its
+database by the same scripts.
 

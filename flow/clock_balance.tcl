@@ -126,17 +126,17 @@ proc balance_taps {prefix estimate} {
     return $inserted
 }
 
-# Each round lifts the early leaves toward the 90th percentile of the leaf
+# Each round lifts the early leaves toward the given quantile of the leaf
 # arrivals, and the SRAM clock pins toward the mean. A buffer adds about
 # 0.16 ns at the slow corner. A leaf gets a buffer only where it lies at
 # least three quarters of that below the target, to limit overshoot.
-proc balance_clock {rounds estimate} {
+proc balance_clock {rounds estimate {quantile 0.9}} {
     global delay_count
     set step 0.16
     for {set round 1} {$round <= $rounds} {incr round} {
         set means  [leaf_arrivals]
         set sorted [lsort -real [dict values $means]]
-        set target [lindex $sorted [expr {int(0.9 * [llength $sorted])}]]
+        set target [lindex $sorted [expr {min([llength $sorted] - 1, int($quantile * [llength $sorted]))}]]
         set mean   [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}]
         set inserted 0
         dict for {name arrival} $means {

@@ -98,33 +98,68 @@ foreach iterm [[$clock_port getNet] getITerms] {
 }
 
 set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set taps {}
-set tap_nets {}
-dict for {key members} $sinks {
-    lassign $key band slice
+
+# clkbuf_16 at the centre of the loads, driving them from a new net
+proc centre_buffer {name loads} {
+    global block tap_master
     set sum_x 0
     set sum_y 0
-    foreach iterm $members {
+    foreach iterm $loads {
         lassign [[$iterm getInst] getLocation] x y
         incr sum_x $x
         incr sum_y $y
     }
-    set x [expr {$sum_x / [llength $members]}]
-    set y [expr {$sum_y / [llength $members]}]
-    set tap [odb::dbInst_create $block $tap_master clktap_${band}_$slice]
-    $tap setLocation $x $y
-    $tap setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clk_core_${band}_$slice]
+    set x [expr {$sum_x / [llength $loads]}]
+    set y [expr {$sum_y / [llength $loads]}]
+    set buffer [odb::dbInst_create $block $tap_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
-    [$tap findITerm X] connect $net
-    foreach iterm $members {
+    [$buffer findITerm X] connect $net
+    foreach iterm $loads {
         $iterm disconnect
         $iterm connect $net
     }
-    dict lappend taps $band [list $x $y $tap]
-    lappend tap_nets [$net getName]
-    puts [format "cts: tap %s %d at (%.0f, %.0f) um, %d sinks" $band $slice \
-        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $members]]
+    return [list $x $y $buffer $net]
+}
+
+# Each slice has two taps on one trunk net, one for its clock gates and one
+# for its ungated registers. The gated side ends in a gate and a gate
+# buffer, so the other side takes the same delay once, ahead of its tap
+# (balance_taps), rather than in front of every leaf.
+set taps {}
+set tree_nets {}
+dict for {key members} $sinks {
+    lassign $key band slice
+    set groups {gated {} free {}}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+        set inst [$iterm getInst]
+        if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+            dict lappend groups gated $iterm
+        } else {
+            dict lappend groups free $iterm
+        }
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set slice_taps {}
+    dict for {kind group} $groups {
+        if {[llength $group]} {
+            lassign [centre_buffer clktap_${kind}_${band}_$slice $group] x y buffer net
+            lappend slice_taps $buffer
+            lappend tree_nets [$net getName]
+        }
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    dict lappend taps $band [list $x $y $slice_taps]
+    puts [format "cts: taps %s %d at (%.0f, %.0f) um, %d gates and %d registers" $band $slice \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+        [llength [dict get $groups gated]] [llength [dict get $groups free]]]
 }
 
 #------------------------------------------------------------------------------
@@ -172,9 +207,11 @@ proc trunk_run {net from_x from_y x y vertical_first} {
 # centre of each half
 proc trunk_branch {net x y taps} {
     if {[llength $taps] == 1} {
-        lassign [lindex $taps 0] tap_x tap_y tap
+        lassign [lindex $taps 0] tap_x tap_y slice_taps
         set net [trunk_run $net $x $y $tap_x $tap_y 0]
-        [$tap findITerm A] connect $net
+        foreach tap $slice_taps {
+            [$tap findITerm A] connect $net
+        }
         return
     }
     set half [expr {[llength $taps] / 2}]
@@ -269,18 +306,14 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # the trunk stays as placed and nothing is built behind a clock gate. The
 # clock gates are sinks like the registers (-no_insertion_delay).
 clock_tree_synthesis -sink_clustering_enable -apply_ndr none -no_insertion_delay \
-    -clk_nets [concat $tap_nets $port_root_nets] \
+    -clk_nets [concat $tree_nets $port_root_nets] -dont_use_dummy_load \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 #------------------------------------------------------------------------------
-# Clock gates two levels up
+# Gate buffers
 #------------------------------------------------------------------------------
 
-# A gate and the buffer behind it take more than a leaf buffer's stage, so
-# each gate moves from its leaf net to the net above, beside the leaf
-# buffers. Two levels up, 42 gates and leaf drivers shared one net and saw
-# 0.68 ns of slew at ss_100C_1v60.
 proc parent_net {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -291,18 +324,6 @@ proc parent_net {net} {
         return NULL
     }
     return [$input getNet]
-}
-
-foreach inst $gates {
-    set clock_pin [$inst findITerm CLK]
-    set net [$clock_pin getNet]
-    set upper [parent_net $net]
-    if {$upper eq "NULL"} {
-        error "cts: [$inst getName] is not below a leaf buffer"
-    }
-    set net $upper
-    $clock_pin disconnect
-    $clock_pin connect $net
 }
 
 # Driven by the gate alone, the 22 or 32 registers of a gate saw 456 ps of
@@ -373,7 +394,7 @@ foreach inst $gates {
 # mean arrival.
 set leaves {}
 foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_*_clk_core_* [$inst getName]] || [string match clktap_* [$inst getName]]} {
+    if {[string match clkbuf_leaf_*_clktap_* [$inst getName]] || [string match clktap_* [$inst getName]]} {
         lappend leaves $inst
     }
 }
@@ -435,7 +456,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
 balance_taps clktap_ -placement
-balance_clock 3 -placement
+balance_clock 3 -placement 0.98
 
 check_placement -verbose
 write_db $::env(STAGE_OUTPUT)
