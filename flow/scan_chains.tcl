@@ -180,4 +180,34 @@ foreach {clock members} $chains {
 }
 close $order
 
+# A buffer that drove scan_out from a tie cell goes above, and its tie cell
+# is left without a load. Unconnected, it sits wherever global placement
+# left it, the keep-out included, so every such tie cell goes too.
+set unloaded 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+        continue
+    }
+    set used 0
+    foreach iterm [$inst getITerms] {
+        set output_net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $output_net ne "NULL"
+            && [llength [$output_net getITerms]] + [llength [$output_net getBTerms]] > 1} {
+            set used 1
+        }
+    }
+    if {!$used} {
+        foreach iterm [$inst getITerms] {
+            set output_net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $output_net ne "NULL"} {
+                $iterm disconnect
+                odb::dbNet_destroy $output_net
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr unloaded
+    }
+}
+puts "scan: $unloaded tie cells without a load removed"
+
 write_db $::env(STAGE_OUTPUT)
