@@ -243,3 +243,14 @@ covers each.
      - low
      - The sections are restated for 1.1.
      - check-floorplan (45.2% against 45 +-2%)
+
+Run C15, the first route of the 1.1 frozen level, gave the following for
+these findings. C1: the mean insertion was 5.573 ns at ss_100C_1v60 and
+2.049 ns at ff_n40C_1v95, within the targets, and the clk_core port skew
+0.491 ns against 0.5 ns. C2: the register skew was 0.787 ns at ss (0.268 ns
+at ff) against 0.625 ns, so the finding stands and is listed in
+signoff/pending. C3: hold was +0.029 ns at ff and the hold buffers took
+0.04% of the cell area. C7: the worst clock pin had 148.1 ps at tt. C8: the
+logic power was 28.10 mW. C10: bank 3's SRAM clk1 lay 0.523 ns below the
+register mean at ss, over the 0.5 ns limit, and is listed with C2. C11:
+scan flush passed on all 16 chains.

@@ -896,6 +896,12 @@ power on the workload (section 11.5). In release 1.1 most of the delay
 buffers stand ahead of gate buffers, behind the gates, where they switch
 only in the gates' open cycles.
 
+The balancing reads placement parasitics. On the first route of release
+1.1 (run C15) the register skew grew from 0.254 ns at that stage to 0.787
+ns at ss_100C_1v60 on the extraction, over the limit below, with the latest
+registers behind the access channel's grey gates. Release 1.0 grew from
+0.256 to 0.624 ns in the same way.
+
 The project's limits for the built trees are given in the following table.
 They are checked at both corners on the extracted layout.
 

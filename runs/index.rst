@@ -353,6 +353,27 @@ macros as openroad reports it (design area and utilization over the core).
      - 0
      - 0 (kit deck), router 0
      - 6,699,117 um2 die; 46.5% frozen, 46.6% ECO
+   * - T10 to T17 clock-power ranking at the tree stage
+     - cc7199e, 7e315de, e6680a1
+     - 4_2_clock_repair; logic power estimates from 48.15 mW (1.0) to
+       26.25 mW (T17)
+     - T17: +0.155 (placement)
+     - 0
+     - T17: +0.051 (placement)
+     - n/a
+     - n/a
+     - 3.05 mm2, 46%
+   * - C15 release 1.1 frozen level, first route
+     - e6680a1
+     - final database, sign-off 28 checks passed, goals failed only on
+       the stale pending row (logic power 28.10 mW); clock-tree check
+       failed (skew 0.787 ns); ECO stopped in its route
+     - +0.201 / +4.604 / +15.759 at ss (sign-off: +0.201)
+     - 0
+     - +0.029 at ff (sign-off)
+     - 0
+     - 0 (kit deck), router 0
+     - 6,699,117 um2 die, 46.9%
 
 2. Records
 ==========
@@ -385,7 +406,11 @@ Each decisive run has a short record beside this table:
 - E8, T6 and T7: e8_eco.rst
 - T8 and R2: r2_release.rst
 - R3 and T9: r3_release.rst
+- T10 to T17: t10_clock_power.rst
+- C15: c15_frozen_1_1.rst
 
-The main figures of the latest recorded runs (C14's frozen level, which R1, R2 and R3 repeated, and R2's ECO level, which R3 repeated), against
-which the sign-off's record check compares later runs, are in signoff.csv. The sign-off command writes that
-file in a run with ``--record``.
+The main figures of the latest recorded runs, against which the sign-off's
+record check compares later runs, are in signoff.csv: the frozen level's
+from C15 (release 1.1) and the ECO level's from R2, which R3 repeated
+(release 1.0). The sign-off command writes that file in a run with
+``--record``.

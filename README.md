@@ -17,8 +17,49 @@ wires, the control band, and the fuse keep-out in the north-east corner.
 
 ## Status
 
-Both levels are **signed off**, and release 1.0 is made (commit 89f96bd,
-run R3).
+Release 1.0 (commit 89f96bd, run R3) is signed off at both levels. Release
+1.1, which cuts the clock network's power, is **not signed off yet**.
+
+- Release 1.1 puts the channels' state and grey registers behind two new
+  clock gates each (plan section 4.2) and builds the clk_core tree with a
+  tap for the gates and a tap for the ungated registers in each slice
+  (plan section 11.1). The choices were ranked on the clock-tree stage
+  (runs T10 to T17, runs/t10_clock_power.rst).
+- Run C15, the first route of 1.1's frozen level (commit e6680a1,
+  runs/c15_frozen_1_1.rst), gave a logic power of 28.10 mW against the
+  goal of 36.0 mW (release 1.0: 49.17 mW), setup +0.201 ns at ss and hold
+  +0.029 ns at ff, DRC 0 and LVS clean. Its sign-off failed only on the
+  pending row of the met goal, which now names the ECO level alone.
+- Open in signoff/pending: the clk_core register skew of C15 (0.787 ns at
+  ss against the plan's 0.625 ns) with one SRAM clock pin 0.523 ns from
+  the register mean (limit 0.5 ns), since the frozen flow balances the
+  tree on placement parasitics only; and the power goal of the ECO level,
+  whose 1.1 route has not been made (its first three stages ran on C15's
+  database: setup -0.214 ns under the kit update, +0.065 ns after 11
+  resizes).
+- Not yet run for 1.1: a clean `make signoff` of both levels, `make views`
+  and `signoff run --release`.
+
+The logic power (total less the SRAMs' Liberty power and 6 mW estimate
+each) is broken down in the following table, from the sign-off's power
+check at tt_025C_1v80 on the workload. Release 1.0's ECO level gave 133.51
+mW in all (50.02 mW of logic) in run R3; its split and 1.1's ECO level
+are not available.
+
+| Figure (mW) | 1.0 frozen (R3) | 1.1 frozen (C15) |
+|---|---|---|
+| Total | 132.66 | 111.60 |
+| SRAM macros (Liberty and estimate) | 83.49 | 83.49 |
+| Logic (goal 36.0) | 49.17 | 28.10 |
+| Clock network | 30.27 | 18.56 |
+| Sequential | 18.30 | 8.89 |
+| Combinational | 0.59 | 0.65 |
+| Leakage | 0.14 | 0.14 |
+
+The detailed route of 1.1's frozen level took 1 h 23 min with 10 threads
+(C15); release 1.0's took 1 h 47 min in R3.
+
+Release 1.0, as signed off:
 
 - Run R3, one `make signoff` of a clean checkout of commit 89f96bd into an
   empty build folder, built both levels and gave SIGNOFF PASS for
@@ -38,11 +79,12 @@ run R3).
   register skew from 0.720 to 0.555 ns at ss.
 - Release 1.0: `signoff run --release` gave SIGNOFF PASS on both
   configurations in R3's build (runs/r3_release.rst, section 6).
-- Nothing is open in signoff/pending. The SRAM's timing and power rest on
+- At release 1.0 nothing was open in signoff/pending. The SRAM's timing and power rest on
   its typical model, so every figure with an SRAM arc is an estimate.
 - Hand-off views of both levels are written and checked by `make views`
   in R3's build; the integration notes are in doc/integration.rst.
-- The RTL is frozen at commit b63615c (plan, section 13).
+- The RTL of 1.0 is frozen at commit b63615c; release 1.1 changes
+  seq_channel only (plan, section 13).
 
 The targets are compared with the measured results in the following table.
 The frozen level's figures come from C14's sign-off and own checks (commit
@@ -131,7 +173,7 @@ sky130_sram_macros, all as installed on the build machine.
 ## Use
 
     make test          # the CI run: vectors, bench, coverage, mutants, reset
-                       # simulation, flow through scan stitching,
+                       # simulation, gate proof, flow through scan stitching,
                        # signoff --early, floorplan check and failing cases
     make bench         # signoff --only lock,design,bench
     make place         # flow through detailed placement
@@ -151,6 +193,11 @@ sky130_sram_macros, all as installed on the build machine.
     make views         # hand-off views of both levels (make -j2 views)
     make unit-sizes    # cells and area of each unit (run S1)
     make vectors       # regenerate tb/vectors from the reference model
+    make gate-proof    # SAT: gated channel registers hold while their gate
+                       # is closed (gate-proof-bad: the failing case)
+    make gate-duty     # share of workload cycles in which each gate is open
+    make clock-power   # logic power of the clock-tree database on the
+                       # workload's gate duties, for ranking tree choices
 
 The build folder is `build/`. Each stage reruns when the content of its
 inputs changes. `make route ROUTED_REPAIR=1` puts the repair on the routed
