@@ -330,29 +330,11 @@ proc parent_net {net} {
 # clock slew at tt_025C_1v80 (run P9), and through a clkbuf_8 up to 0.41 ns
 # at ss_100C_1v60, so each gate drives them through clkbuf_16 buffers at
 # their centre.
-set gate_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set gate_buffer_count 0
 
 # A clkbuf_16 at the centre of a group of loads, driven from net
 proc gate_buffer {name net loads} {
-    global block gate_buffer_master
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $loads {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set buffer [odb::dbInst_create $block $gate_buffer_master $name]
-    $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm X] connect $output
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $output
-    }
+    lassign [centre_buffer $name $loads] x y buffer
     [$buffer findITerm A] connect $net
 }
 

@@ -108,6 +108,18 @@ lappend chains clk_reg  [dict get $flops clk_reg]
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# Whether an output of the instance reaches another pin or a port
+proc drives_a_load {inst} {
+    foreach iterm [$inst getITerms] {
+        set output_net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $output_net ne "NULL"
+            && [llength [$output_net getITerms]] + [llength [$output_net getBTerms]] > 1} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # The chain order goes beside the database, for the flush simulation
 set order [open [file rootname $::env(STAGE_OUTPUT)].chains w]
 
@@ -155,15 +167,7 @@ foreach {clock members} $chains {
             lappend ties [$iterm getInst]
         }
         foreach tie $ties {
-            set used 0
-            foreach iterm [$tie getITerms] {
-                set output_net [$iterm getNet]
-                if {[$iterm isOutputSignal] && $output_net ne "NULL"
-                    && [llength [$output_net getITerms]] + [llength [$output_net getBTerms]] > 1} {
-                    set used 1
-                }
-            }
-            if {!$used} {
+            if {![drives_a_load $tie]} {
                 odb::dbInst_destroy $tie
             }
         }
@@ -188,15 +192,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
         continue
     }
-    set used 0
-    foreach iterm [$inst getITerms] {
-        set output_net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $output_net ne "NULL"
-            && [llength [$output_net getITerms]] + [llength [$output_net getBTerms]] > 1} {
-            set used 1
-        }
-    }
-    if {!$used} {
+    if {![drives_a_load $inst]} {
         foreach iterm [$inst getITerms] {
             set output_net [$iterm getNet]
             if {[$iterm isOutputSignal] && $output_net ne "NULL"} {
