@@ -110,15 +110,34 @@ the updated rules the setup fell to -0.214 ns on 2 endpoints (release 1.0:
 -0.482 ns on 8), and 3_repair took it to +0.065 ns with 11 cells resized,
 with hold at +0.036 ns. The route (4_route) was stopped.
 
-5. What follows
+5. Trial T18: the repair on the routed database
+===============================================
+
+``make route ROUTED_REPAIR=1`` on a copy of C15's build ran the optional
+stage 5_3 (flow/routed_repair.tcl), whose first step balances the leaves
+on the extracted arrivals. It read a leaf spread of 0.826 ns and put 1,103
+clkbuf_2 ahead of the early leaves (leaves 5.338 to 6.164 ns, target
+6.009 ns, in that session's mix of corners), which touched 1,845 nets. The
+router then stopped three times on register pins without an access point,
+after 3,014 markers on its last pass::
+
+    [ERROR DRT-1231] Pin g_bank\[2\].u_bank/g_channel\[14\].u_channel/done$_DFF_PN0_/RESET_B does not have access point
+    Error: routed_repair.tcl, 303 routed_repair: the router still stops after 3 attempts
+
+The stage failed after 9 min 34 and wrote no database. A balance of this
+size needs the whole block routed again, as the ECO does.
+
+6. What follows
 ===============
 
-The register skew and the one SRAM clock pin need a balance on the
-extracted route of the frozen level, as the ECO does on its own route
-(eco/clock_balance.tcl). Not run: the ECO level's route and sign-off,
+The grey gates at either end of the skew are compact: behind
+clkgate_buf_249 (late, access channel) and clkgate_buf_307 (early, control
+band) the gate, its two delay buffers, its gate buffer and its 4 registers
+lie within 25 um. The difference therefore lies above the gates, in the
+trees of the taps clktap_gated_access_1 and clktap_gated_control_1, whose
+routed delays differ from their placement estimates by several tenths of a
+nanosecond. The taps' balance needs parasitics closer to the route than
+placement gives (global route, or the extraction of a first route with
+the whole block routed again, as the ECO does), and the SRAM driver of
+bank 3's clk1 with it. Not run: the ECO level's route and sign-off,
 ``make views`` and ``signoff run --release`` for 1.1.
-
-The picture runs/layout_routed_1_1.png was drawn from C15's final DEF with
-``$PYTHON_EXE scripts/layout_image.py build/flow/6_final.def
-runs/layout_routed_1_1.png LEFS met2,met3,met4``, LEFS naming the
-technology, cell and SRAM LEFs.
