@@ -374,6 +374,16 @@ macros as openroad reports it (design area and utilization over the core).
      - 0
      - 0 (kit deck), router 0
      - 6,699,117 um2 die, 46.9%
+   * - T18 repair on C15's routed database (ROUTED_REPAIR=1)
+     - e6680a1
+     - 5_3_routed_repair failed: 1,103 balance buffers, router stopped
+       on pins without access (3,014 markers)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,014 markers, stopped
+     - n/a
 
 2. Records
 ==========
