@@ -127,17 +127,40 @@ after 3,014 markers on its last pass::
 The stage failed after 9 min 34 and wrote no database. A balance of this
 size needs the whole block routed again, as the ECO does.
 
-6. What follows
+6. Where the skew comes from
+============================
+
+The mean register arrival behind each tap at ss_100C_1v60 was read in
+three sessions on C15's databases: placement parasitics after the tree
+(4_2), global-route parasitics (5_1) and the final extraction. The taps
+that the balancing had brought together (5.59 to 5.70 ns) split by band
+on the route, as the following table shows.
+
+================================  =========  ============  ==========
+Taps (mean of the tap means, ns)  Placement  Global route  Extracted
+================================  =========  ============  ==========
+control band, 6 taps              5.66       5.85          5.47
+access channel, 7 taps            5.64       6.07          5.98
+channel band, 16 taps             5.64       5.93          5.87
+================================  =========  ============  ==========
+
+The control band's taps sit at the end of the longest trunk (a 1.4 mm
+spine and up to 1.2 mm along the band), which the placement estimate
+takes as met3 (flow/setup.tcl) while the router runs it on met3 and met4.
+Its delay was therefore overestimated, the other taps were lifted to it,
+and on the route the control band's registers came out earliest, 0.40 to
+0.51 ns ahead of the other bands on average. The global-route estimate saw about half of that split. The
+grey gates at either end of the skew are themselves compact: behind
+clkgate_buf_249 (late, access channel) and clkgate_buf_307 (early, control
+band) the gate, its two delay buffers, its gate buffer and its 4
+registers lie within 25 um.
+
+7. What follows
 ===============
 
-The grey gates at either end of the skew are compact: behind
-clkgate_buf_249 (late, access channel) and clkgate_buf_307 (early, control
-band) the gate, its two delay buffers, its gate buffer and its 4 registers
-lie within 25 um. The difference therefore lies above the gates, in the
-trees of the taps clktap_gated_access_1 and clktap_gated_control_1, whose
-routed delays differ from their placement estimates by several tenths of a
-nanosecond. The taps' balance needs parasitics closer to the route than
-placement gives (global route, or the extraction of a first route with
-the whole block routed again, as the ECO does), and the SRAM driver of
-bank 3's clk1 with it. Not run: the ECO level's route and sign-off,
-``make views`` and ``signoff run --release`` for 1.1.
+The taps' balance needs the trunk's delay as routed: clock-wire estimates
+that follow the trunk's layers, or a balance of the taps on global-route
+or extracted parasitics with the whole block routed again, as the ECO
+does. The same holds for bank 3's SRAM clk1 driver. Not run: the ECO
+level's route and sign-off, ``make views`` and ``signoff run --release``
+for 1.1.

@@ -30,13 +30,15 @@ Release 1.0 (commit 89f96bd, run R3) is signed off at both levels. Release
   goal of 36.0 mW (release 1.0: 49.17 mW), setup +0.201 ns at ss and hold
   +0.029 ns at ff, DRC 0 and LVS clean. Its sign-off failed only on the
   pending row of the met goal, which now names the ECO level alone.
+  Balancing C15's route in place (trial T18) stopped in the router.
 - Open in signoff/pending: the clk_core register skew of C15 (0.787 ns at
   ss against the plan's 0.625 ns) with one SRAM clock pin 0.523 ns from
-  the register mean (limit 0.5 ns), since the frozen flow balances the
-  tree on placement parasitics only; and the power goal of the ECO level,
-  whose 1.1 route has not been made (its first three stages ran on C15's
-  database: setup -0.214 ns under the kit update, +0.065 ns after 11
-  resizes).
+  the register mean (limit 0.5 ns). The flow balances the tree on
+  placement parasitics, which overstate the control band's long trunk, so
+  on the route that band's taps arrive 0.40 to 0.51 ns early. Also open:
+  the power goal of the ECO level, whose 1.1 route has not been made (its
+  first three stages ran on C15's database: setup -0.214 ns under the kit
+  update, +0.065 ns after 11 resizes).
 - Not yet run for 1.1: a clean `make signoff` of both levels, `make views`
   and `signoff run --release`.
 
