@@ -898,10 +898,9 @@ only in the gates' open cycles.
 
 The balancing reads placement parasitics. On the first route of release
 1.1 (run C15) the register skew grew from 0.254 ns at that stage to 0.787
-ns at ss_100C_1v60 on the extraction, over the limit below. The placement
-estimate takes clock wires as met3 and overstates the control band's long
-trunk, which the router lays on met3 and met4, so that band's taps,
-balanced to the others on that estimate, arrived 0.40 to 0.51 ns early.
+ns at ss_100C_1v60 on the extraction, over the limit below. The taps,
+balanced on placement parasitics, split by band on the route: the control
+band's arrived 0.40 to 0.51 ns before the others.
 Release 1.0 grew from 0.256 to 0.624 ns in the same way.
 
 The project's limits for the built trees are given in the following table.

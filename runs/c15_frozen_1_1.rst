@@ -144,12 +144,17 @@ access channel, 7 taps            5.64       6.07          5.98
 channel band, 16 taps             5.64       5.93          5.87
 ================================  =========  ============  ==========
 
-The control band's taps sit at the end of the longest trunk (a 1.4 mm
-spine and up to 1.2 mm along the band), which the placement estimate
-takes as met3 (flow/setup.tcl) while the router runs it on met3 and met4.
-Its delay was therefore overestimated, the other taps were lifted to it,
-and on the route the control band's registers came out earliest, 0.40 to
-0.51 ns ahead of the other bands on average. The global-route estimate saw about half of that split. The
+On the route the control band's registers came out earliest, 0.40 to 0.51
+ns ahead of the other bands on average. Against the placement estimate the
+access channel's taps came out 0.34 ns later and the channel band's 0.23
+ns later, while the control band's, at the end of the longest trunk (a 1.4
+mm spine and up to 1.2 mm along the band), came out 0.19 ns earlier. The
+global-route estimate saw the same order, about half of the split. Trial
+T19 read the tap means of C15's tree database again with clock wires
+estimated on met4 in place of met3 (flow/setup.tcl). The bands stayed
+together (control band 5.64, access channel 5.62 and channel band 5.62
+ns), so the layer of the estimate is not the cause, and what the routed
+wires add to each band was not separated further. The
 grey gates at either end of the skew are themselves compact: behind
 clkgate_buf_249 (late, access channel) and clkgate_buf_307 (early, control
 band) the gate, its two delay buffers, its gate buffer and its 4
@@ -158,9 +163,8 @@ registers lie within 25 um.
 7. What follows
 ===============
 
-The taps' balance needs the trunk's delay as routed: clock-wire estimates
-that follow the trunk's layers, or a balance of the taps on global-route
-or extracted parasitics with the whole block routed again, as the ECO
-does. The same holds for bank 3's SRAM clk1 driver. Not run: the ECO
-level's route and sign-off, ``make views`` and ``signoff run --release``
-for 1.1.
+The taps need to be balanced on parasitics that know the route: on
+global-route parasitics before detailed routing, or on the extraction of
+a first route with the whole block routed again, as the ECO does. The same
+holds for bank 3's SRAM clk1 driver. Not run: the ECO level's route and
+sign-off, ``make views`` and ``signoff run --release`` for 1.1.

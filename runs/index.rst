@@ -417,7 +417,7 @@ Each decisive run has a short record beside this table:
 - T8 and R2: r2_release.rst
 - R3 and T9: r3_release.rst
 - T10 to T17: t10_clock_power.rst
-- C15 and T18: c15_frozen_1_1.rst
+- C15, T18 and T19: c15_frozen_1_1.rst
 
 The main figures of the latest recorded runs, against which the sign-off's
 record check compares later runs, are in signoff.csv: the frozen level's

@@ -34,8 +34,8 @@ Release 1.0 (commit 89f96bd, run R3) is signed off at both levels. Release
 - Open in signoff/pending: the clk_core register skew of C15 (0.787 ns at
   ss against the plan's 0.625 ns) with one SRAM clock pin 0.523 ns from
   the register mean (limit 0.5 ns). The flow balances the tree on
-  placement parasitics, which overstate the control band's long trunk, so
-  on the route that band's taps arrive 0.40 to 0.51 ns early. Also open:
+  placement parasitics, and on the route the control band's taps arrive
+  0.40 to 0.51 ns before the others. Also open:
   the power goal of the ECO level, whose 1.1 route has not been made (its
   first three stages ran on C15's database: setup -0.214 ns under the kit
   update, +0.065 ns after 11 resizes).
