@@ -384,6 +384,15 @@ macros as openroad reports it (design area and utilization over the core).
      - n/a
      - 3,014 markers, stopped
      - n/a
+   * - T19 C15's tree database, clock wires estimated on met4
+     - e6680a1
+     - tap means only: bands within 0.02 ns, as with met3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 2. Records
 ==========
