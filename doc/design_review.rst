@@ -254,3 +254,117 @@ signoff/pending. C3: hold was +0.029 ns at ff and the hold buffers took
 logic power was 28.10 mW. C10: bank 3's SRAM clk1 lay 0.523 ns below the
 register mean at ss, over the 0.5 ns limit, and is listed with C2. C11:
 scan flush passed on all 16 chains.
+
+3. Release 1.1 trim on the route
+================================
+
+The trim of the clk_core taps and SRAM clock drivers in the first detailed
+route (plan sections 9.7 and 11.1) was reviewed from the requirements and
+the plan alone, before it was routed, by working the cases of hold at
+ff_n40C_1v95 into a trimmed tap, scan shift across taps, setup out of a
+trimmed tap, the skew and port registers against the mean, the SRAM clock
+pins, convergence of the rounds and the kit-update ECO on the trimmed
+database. The review read the rule before the cap on a tap's own latest
+register was added. Findings C13 to C23 are given below with the fix that
+followed and the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C13
+     - A path from an untrimmed register into a register behind a trimmed
+       tap loses hold at ff by the chain's fast delay (about 0.06 ns a
+       clkbuf_2 on the tree's ratio), and the route session has no hold
+       repair after the trim.
+     - high
+     - Trial T20 gave the worst hold slack into the control band's
+       registers: +0.094 ns before the trim and +0.086 ns after it, with
+       the block's worst hold unchanged at +0.022 ns. The route session's
+       report gives hold after every round. No hold step was added.
+     - hold at ff in both modes in the frozen level's sign-off (run C16)
+   * - C14
+     - Scan shift paths (Q to SCD) are the shortest hold paths, and they
+       cross taps that the trim lifts.
+     - high
+     - The flow's sessions time the shift paths with scan_en free (plan
+       section 9.6), so the hold figure of C13 includes them. The plan now
+       says so.
+     - shift-mode hold in the sign-off; scan flush on the final netlist
+       (run C16)
+   * - C15
+     - Registers behind a trimmed tap launch later, and the last round's
+       trim is followed by no repair.
+     - medium
+     - T20 gave the worst setup out of the control band's registers as
+       +1.609 ns before and +1.600 ns after the trim. A third round is
+       followed by one more extraction and the report.
+     - setup at ss in the sign-off and the stage-slack check (run C16)
+   * - C16
+     - A tap with a wide spread can overtake the latest register and set
+       off lifts elsewhere, and one wider than the line never converges.
+     - medium
+     - A tap's chain is capped so that its own latest register does not
+       pass the latest one.
+     - clock-tree check at both corners (run C16)
+   * - C17
+     - The stop rule leaves a third round's route unmeasured, and section
+       9.7 still gave the flow a single repair and no rerouted clock net.
+     - medium
+     - A last extraction follows a third round, and section 9.7 is brought
+       into line with the trim.
+     - the route log's rounds and final figures (run C16)
+   * - C18
+     - The plan did not say whether the ECO runs the trim, and the ECO's
+       own balance adds hold loss at ff on top of the trim's.
+     - medium
+     - The ECO runs unchanged and does not trim. Its clock balance lifts
+       leaves (leaf buffers and gate buffers) by one clkbuf_2 where the
+       updated rules leave them early.
+     - the ECO level's sign-off, hold at ff in both modes, and its
+       clock-tree check (ECO of run C16)
+   * - C19
+     - T20 is a one-round estimate on placement parasitics for the changed
+       nets, and the trim was not yet routed.
+     - medium
+     - The plan says so. The routed figures come from the route session's
+       log and the sign-off.
+     - run C16
+   * - C20
+     - Whether an SRAM pin's own tap lift is counted was not stated, and
+       the mean targets of section 11.2 leave the trim out.
+     - low
+     - The SRAM drivers hang above the taps (section 11.1), so a tap's
+       chain does not move them. The trim raised the estimated mean from
+       5.573 to 5.598 ns at ss (T20), inside the 5.7 ns target.
+     - clock-tree check (SRAM pins, mean insertion) at both corners (run
+       C16)
+   * - C21
+     - The trim moves the control band's port registers toward the mean,
+       and the plan gave no port-register limit.
+     - low
+     - The limit is the sign-off's (within 0.5 ns of the mean with
+       macros). C15's worst port register was a control-band register
+       0.491 ns early, which the trim lifts.
+     - the sign-off's port-skew figure (run C16)
+   * - C22
+     - The 0.15 ns margin was not derived.
+     - low
+     - Section 11.1 now gives its parts: the rounding of the chains to
+       whole buffers and the route of the split nets, and the kit update's
+       rise of 0.063 ns in run R2.
+     - the trim's estimate against the extraction after its route (run
+       C16)
+   * - C23
+     - Terms of the rule were loose: the number of buffers ahead of an
+       SRAM driver, clock gates in the figures, where the chain stands,
+       and the fast corner.
+     - low
+     - The bullet of section 11.1 is rewritten. The log of the trim lists
+       every tap and SRAM driver with its arrivals and chain length.
+     - the route log (run C16)

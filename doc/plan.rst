@@ -642,7 +642,9 @@ case analysis of the flow's sessions: a buf_4 for each group of up to 24
 sinks in a 150 um tile, and a buf_8 for each group of up to 16 of those in a
 1,000 um tile, all fed from the port buffer. The flow's sessions hold
 scan_mode at 0, and in run P8 the resizer left its net unbuffered (6.6 ns of
-slew at ss_100C_1v60).
+slew at ss_100C_1v60). They leave scan_en free, so every shift path (Q to
+SCD) is timed, and its hold repaired, with the functional clocks at both
+corners in each stage.
 
 9.7 Routing and repair
 ----------------------
@@ -737,8 +739,8 @@ therefore repaired in the router's session, after its antenna rounds
    less 10%) takes the weakest stronger cell of its family that brings the
    net under that figure, or the one that gives the least slew. Cells with
    a pin on a clock net (registers, gates, the tree) keep their masters, so
-   that no clock net is routed again: the register skew is within 2 ps of
-   its limit (section 11.1).
+   that the repair routes no clock net again and leaves the tree's
+   arrivals to the trim of section 11.1.
 3. Cells on paths under 0.05 ns of setup take their next stronger size, one
    at a time, where that raises the path's slack without lowering the worst
    setup slack or the worst hold slack below its value before or 0.02 ns.
@@ -785,9 +787,10 @@ and the router therefore run again while the extracted route misses a
 limit (a slew or load pin over, setup or hold under 0), up to three
 times, each time after the route's antenna rounds and an extraction
 (eco/route_rounds.tcl). The flow's detailed route, which made the frozen
-database that run C14 signed off, keeps its single repair: the frozen
-level's scripts are not changed after freeze, so that a clean build makes
-the same database again.
+database that run C14 signed off, kept its single repair in release 1.0,
+since the frozen level's scripts are not changed after freeze. Release 1.1
+is a new frozen design (section 13), and its route repeats the repair in
+the same way, together with the trim of the clk_core taps (section 11.1).
 
 Run E8, the ECO of C14's database, ended its three repairs with 4 slew
 pins at 0.759 ns, on a register net in bank 2 that is too short for a
@@ -888,6 +891,24 @@ local trees.
   whose registers arrive early, toward the 98th percentile of the leaf
   arrivals (the 90th in release 1.0), and in front of the SRAM clock
   drivers, toward the register mean. Delay is only ever added.
+- Trim on the route. In the session of the first detailed route, after the
+  route repair and on the extraction of both corners, each tap whose
+  earliest register arrives more than 0.475 ns (the skew limit below less
+  0.15 ns) before the latest register at ss_100C_1v60 gets a chain of
+  clkbuf_2 ahead of its input, enough to lift that register over the line
+  but never so many that the tap's own latest register passes the latest
+  one. The chain stands between the tap and the net that drove it, so the
+  tap's local tree is unchanged. Each SRAM clock driver whose pin arrives
+  more than 0.35 ns before the register mean (as the tap chains will make
+  it) gets a chain ahead of its input in the same way. Clock gates count
+  with their tap but are not registers for these figures. Only the new
+  buffers move when the placement is legalized, and the nets that they
+  split are routed again in the same session, with the antenna rounds. The
+  repair, the trim and the route repeat, each round on its own extraction,
+  until a round changes nothing, at most three times, and a last
+  extraction follows a third round. The 0.15 ns covers the rounding of
+  the chains to whole buffers and the route of the split nets, and keeps
+  the kit update's rise (0.063 ns in run R2) inside the limit.
 
 Release 1.0 had one tap a slice. Each gate moved one level up its tap's
 tree, beside the leaf buffers, and the balancing lifted every ungated leaf
@@ -900,8 +921,22 @@ The balancing reads placement parasitics. On the first route of release
 1.1 (run C15) the register skew grew from 0.254 ns at that stage to 0.787
 ns at ss_100C_1v60 on the extraction, over the limit below. The taps,
 balanced on placement parasitics, split by band on the route: the control
-band's arrived 0.40 to 0.51 ns before the others.
-Release 1.0 grew from 0.256 to 0.624 ns in the same way.
+band's arrived 0.40 to 0.51 ns before the others, and three SRAM clock
+pins driven from its tree 0.39 to 0.52 ns before the register mean.
+Release 1.0 grew from 0.256 to 0.624 ns in the same way. The trim on the
+route is there for this: on C15's routed database, with placement
+estimates for the nets that it changes, it put two clkbuf_2 ahead of seven
+of the control band's eight taps and one ahead of the eighth, and one or
+two ahead of four SRAM clock drivers (17 buffers), and took the skew to
+0.493 ns and the SRAM clock pins to within 0.28 ns of the mean (trial
+T20). In the same estimate the mean register arrival rose from 5.573 to
+5.598 ns at ss, the skew at ff_n40C_1v95 fell from 0.268 to 0.174 ns, and
+the worst hold slack into the control band's registers, shift paths
+included, went from +0.094 to +0.086 ns at ff, with the block's worst
+setup (+0.200 ns) and hold (+0.022 ns) unchanged. The route session times
+hold at both corners with scan_en free, so a shift path that the trim
+brings under the hold margin shows in its report, and the route repair
+then keeps the sizes that would worsen it.
 
 The project's limits for the built trees are given in the following table.
 They are checked at both corners on the extracted layout.

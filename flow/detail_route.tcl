@@ -37,15 +37,33 @@ proc antenna_rounds {label rounds} {
 antenna_rounds first 5
 
 # Slew and setup left on the extracted route are repaired by resizing in
-# this session, and the router then runs again with its antenna rounds.
+# this session, the early clk_core taps and SRAM clock pins get delay
+# (clock_trim.tcl), and the router then runs again with its antenna rounds.
+# Each round starts with its own extraction of both corners, and the rounds
+# end when one changes nothing, at most three. The skew limit is 5% of
+# clk_core's period and an SRAM clock pin's 0.5 ns from the register mean
+# (plan, section 11.1); the trim aims 0.15 ns inside both, for the
+# reroute and for the kit update's ECO.
 set ::reports $reports
 source [file join [file dirname [info script]] route_repair.tcl]
-if {[route_repair]} {
+source [file join [file dirname [info script]] clock_trim.tcl]
+set clock_limit [expr {0.05 * [get_property [get_clocks clk_core] period]}]
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
+    set changed [route_repair]
+    incr changed [clock_trim $clock_limit 0.5 0.15 1.05]
+    if {!$changed} {
+        break
+    }
+    puts "detail_route: repair round $round"
     detailed_route_retry $::route_args
-    antenna_rounds repair 5
-    route_repair_extract after
-    route_repair_report "after the route"
+    antenna_rounds "repair $round" 5
 }
+if {$round > $rounds} {
+    route_repair_extract after
+}
+route_repair_report "after the route"
+clock_balance_skew "after the route" 1.05
 check_antennas -report_file [file join $reports $::env(STAGE_NAME)_antennas.rpt]
 
 write_db $::env(STAGE_OUTPUT)
