@@ -43,15 +43,19 @@ antenna_rounds first 5
 # end when one changes nothing, at most three. The skew limit is 5% of
 # clk_core's period and an SRAM clock pin's 0.5 ns from the register mean
 # (plan, section 11.1); the trim aims 0.15 ns inside both, for the
-# reroute and for the kit update's ECO.
+# reroute and for the kit update's ECO. Clock leaves whose register pins
+# read over 0.225 ns at ss (about 138 ps at tt, against 150 ps) and macro
+# outputs within 10% of their load limit are then split (route_limits.tcl).
 set ::reports $reports
 source [file join [file dirname [info script]] route_repair.tcl]
 source [file join [file dirname [info script]] clock_trim.tcl]
+source [file join [file dirname [info script]] route_limits.tcl]
 set clock_limit [expr {0.05 * [get_property [get_clocks clk_core] period]}]
 set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
     set changed [route_repair]
     incr changed [clock_trim $clock_limit 0.5 0.15 1.05]
+    incr changed [route_limits 0.225 0.1]
     if {!$changed} {
         break
     }

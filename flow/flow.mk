@@ -133,7 +133,7 @@ $(eval $(call stage,3_5_route_check,3_4_detail_place,route_check,4))
 $(eval $(call stage,4_1_cts,3_4_detail_place,cts,,$(FLOW_ROOT)/flow/clock_balance.tcl))
 $(eval $(call stage,4_2_clock_repair,4_1_cts,clock_repair))
 $(eval $(call stage,5_1_global_route,4_2_clock_repair,global_route,,$(FLOW_ROOT)/flow/detour.tcl))
-$(eval $(call stage,5_2_detail_route,5_1_global_route,detail_route,$(ROUTE_THREADS),$(FLOW_ROOT)/flow/route_repair.tcl $(FLOW_ROOT)/flow/detour.tcl $(FLOW_ROOT)/flow/route_retry.tcl $(FLOW_ROOT)/flow/clock_trim.tcl $(FLOW_ROOT)/flow/clock_balance.tcl $(FLOW_ROOT)/eco/clock_balance.tcl))
+$(eval $(call stage,5_2_detail_route,5_1_global_route,detail_route,$(ROUTE_THREADS),$(FLOW_ROOT)/flow/route_repair.tcl $(FLOW_ROOT)/flow/detour.tcl $(FLOW_ROOT)/flow/route_retry.tcl $(FLOW_ROOT)/flow/clock_trim.tcl $(FLOW_ROOT)/flow/route_limits.tcl $(FLOW_ROOT)/flow/clock_balance.tcl $(FLOW_ROOT)/eco/clock_balance.tcl))
 # The repair on the routed database (5_3) runs only with ROUTED_REPAIR=1. In
 # run C10 its route stopped after 64 passes with 12,709 markers, most of them
 # in the access channel where its buffers had gone, so fill starts from the
