@@ -792,6 +792,26 @@ since the frozen level's scripts are not changed after freeze. Release 1.1
 is a new frozen design (section 13), and its route repeats the repair in
 the same way, together with the trim of the clk_core taps (section 11.1).
 
+Two limits escaped that repair on the first route with the trim (run
+C16). The nine registers behind one clkbuf_16 leaf buffer read 150.51 ps
+of clock slew at tt_025C_1v80 (limit 150 ps, 0.244 ns at ss_100C_1v60),
+because the repair keeps clock nets as they are, and bank 3's SRAM
+dout0[12] drove 28.33 fF against its 27.56 fF limit, which the timer's
+count of load violations did not include although its worst load slack
+was negative. In each round after the trim, therefore, a clock leaf whose
+register clock pins read over 0.225 ns at ss (about 138 ps at tt) gets a
+second driver of its master beside it, which takes the half of its
+registers on the far side of their median, and an SRAM output within 10%
+of its load limit gets a buf_4 beside it that drives its loads. Both are
+legalized alone and routed in the session like the trim's chains
+(``flow/route_limits.tcl``). On C16's route, with estimates for the nets
+that they change, they added one leaf driver and one buffer and left the
+worst register clock pin at 0.229 ns at ss and the worst load 3.0 fF
+inside its limit, with setup and hold unchanged (trial T21). The ECO's
+route makes the same two repairs after its clock balance, because the
+updated capacitance adds to both: release 1.0's ECO level read 149.7 ps
+of clock-pin slew at tt.
+
 Run E8, the ECO of C14's database, ended its three repairs with 4 slew
 pins at 0.759 ns, on a register net in bank 2 that is too short for a
 split halfway along its guide path; the register keeps its master on its

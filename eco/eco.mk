@@ -27,7 +27,7 @@ KIT_LIBERTY    := $(addprefix $(CELL_LIB_DIR)/sky130_fd_sc_hd__,ss_100C_1v60.lib
 ECO_RULES       = $(ECO_KIT)/rules.openrcx.sky130A.$(1).calibre
 ECO_KIT_FILES  := $(ECO_KIT)/dont_use.txt $(ECO_KIT)/layer_rc.tcl $(foreach corner,max nom min,$(call ECO_RULES,$(corner)))
 ECO_SCRIPTS    := $(ECO_ROOT)/eco/setup.tcl $(ECO_ROOT)/flow/setup.tcl $(ECO_ROOT)/flow/detour.tcl $(ECO_ROOT)/flow/route_repair.tcl $(ECO_ROOT)/flow/route_retry.tcl \
-                  $(ECO_ROOT)/eco/route_rounds.tcl $(ECO_ROOT)/eco/clock_balance.tcl
+                  $(ECO_ROOT)/eco/route_rounds.tcl $(ECO_ROOT)/eco/clock_balance.tcl $(ECO_ROOT)/flow/route_limits.tcl
 
 # Sessions read the updated rules in place of the kit's.
 ECO_ENV = FLOW_THREADS=$(ECO_THREADS) FLOW_BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD) ECO_KIT=$(ECO_KIT) \

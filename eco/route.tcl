@@ -172,7 +172,15 @@ route_repair_rounds 3 $::env(ECO_ANTENNA_ROUNDS) check_repair_masters
 # late derate (1.05) is taken out of the arrivals, as in the clock-tree check.
 source [file join [file dirname [info script]] clock_balance.tcl]
 set clock_limit [expr {0.05 * [get_property [get_clocks clk_core] period]}]
-if {[clock_balance $clock_limit 0.1 1.05]} {
+set added [clock_balance $clock_limit 0.1 1.05]
+
+# Clock leaves over 0.225 ns of pin slew at ss and macro outputs within 10%
+# of their load limit, as in the frozen level's route session. The updated
+# capacitance adds to both, and release 1.0's ECO level read 149.7 ps of
+# clock-pin slew at tt against 150 ps.
+source [file join [file dirname [info script]] .. flow route_limits.tcl]
+incr added [route_limits 0.225 0.1]
+if {$added} {
     check_repair_masters
     detailed_route_retry $route_args
     antenna_rounds balance $::env(ECO_ANTENNA_ROUNDS)
