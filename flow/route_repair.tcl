@@ -183,8 +183,15 @@ proc route_repair_slew {target} {
 # value before or the hold margin. The resizer's own setup repair is not used
 # here: in a session without a global route it crashes when it resizes a
 # cell (GlobalRouter::addDirtyNet, trial on run C11's route).
+# A scan-enable pin (SCE) ends one path for each clock that launches into
+# it, and the ECO route of run C16 stopped on the list (STA-2201): the
+# worst of them is taken.
 proc route_repair_endpoint_slack {pin} {
-    return [get_property [find_timing_paths -to $pin -path_delay max] slack]
+    set paths [find_timing_paths -to $pin -path_delay max]
+    if {![llength $paths]} {
+        error "route_repair: no path ends at [get_full_name $pin]"
+    }
+    return [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
 }
 
 proc route_repair_setup {margin hold_margin} {
