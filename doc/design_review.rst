@@ -368,3 +368,105 @@ followed and the test or run that covers each.
      - The bullet of section 11.1 is rewritten. The log of the trim lists
        every tap and SRAM driver with its arrivals and chain length.
      - the route log (run C16)
+
+Runs C16 and C17 gave the following for these findings. C13 and C14: hold
+at ff was +0.028 ns in the sign-off of both, shift mode included. C15:
+setup at ss was +0.103 ns on the first route before any trim and stayed
+there. The overshoot finding (C16) and the stop rule (C17): no tap
+overtook the latest register, and the rounds ended with a round that
+changed nothing. C20: the SRAM
+clock pins came to -0.273 to +0.114 ns from the mean at ss and the mean
+to 5.605 ns. C21: the port skew fell from 0.491 to 0.276 ns. C22: the
+trim's two buffers lifted a tap by 0.32 to 0.36 ns on the route, against
+0.32 ns taken. C18: the ECO of C16's database (run E9) stopped in its
+route on a fault of the route repair and did not reach its clock balance,
+so the ECO level's figures are still open.
+
+4. Release 1.1 route limits
+===========================
+
+The clock-leaf split and the SRAM output buffer of the route session
+(plan section 9.7) were reviewed from the requirements and the plan alone,
+before they were routed, by working the cases of hold between the two
+halves of a split leaf, clock-pin slew at tt after the kit update, the SRAM
+read path with the new buffer, scan shift and clock gates on a split leaf,
+and the rounds' stop rule. Findings C24 to C31 are given below with the
+fix that followed and the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C24
+     - A path between the two halves of a split leaf loses the common leaf
+       buffer, so the 5% derate on that stage is no longer cancelled (10 to
+       16 ps of hold at ff on the plan's stage delays), and the route
+       session has no hold repair.
+     - high
+     - None in the flow. The route session reports hold after every
+       round, and the sign-off times hold at ff in both modes.
+     - hold at ff in the frozen level's sign-off (run C17)
+   * - C25
+     - The kit update adds up to 10% to wire capacitance, and the plan did
+       not say that the ECO makes the split.
+     - high
+     - The ECO's route makes both route limits after its clock balance
+       (plan section 9.7).
+     - clock-pin slew at tt in the ECO level's sign-off (the next ECO
+       run)
+   * - C26
+     - The 0.225 ns target at ss rests on one net's ratio of ss to tt
+       slew.
+     - medium
+     - Kept. It lies 8% under the 0.244 ns that gave 150.51 ps in run
+       C16, and the sign-off measures tt itself.
+     - clock-pin slew at tt in the sign-off (run C17)
+   * - C27
+     - A split in the last round is not rebalanced, and the new input pin
+       delays every sibling leaf on the net.
+     - medium
+     - The route session's last extraction reports the skew.
+     - clock-tree check at both corners (run C17)
+   * - C28
+     - The buf_4 after an SRAM output adds delay to the read path, and the
+       plan gives no slack for that stage.
+     - medium
+     - The route repair's setup step sizes cells on paths under 0.05 ns
+       in the next round.
+     - setup at ss and the stage-slack check (run C17)
+   * - C29
+     - The rounds' stop test read only the timer's count of load
+       violations, which missed C16's SRAM pin.
+     - medium
+     - The macro-load step reads the worst load slack itself, so a round
+       that leaves a macro pin within 10% of its limit changes it.
+     - load check in the sign-off (run C17)
+   * - C30
+     - Which driver keeps a clock gate on a split leaf, and whether a
+       gate's pin can start a split, were not stated.
+     - medium
+     - Only register clock pins start a split. Every load of the leaf
+       net, clock gates included, joins the half on its side of the
+       median.
+     - clock-tree check (run C17)
+   * - C31
+     - Leaf, axis and the odd register were not defined, and the new
+       driver stands beside the old one rather than at its half's centre.
+     - low
+     - A leaf is any buffer that drives register clock pins. The median
+       is taken along the longer side of the loads' box, and the far half
+       takes the odd one. The driver stands beside the old one, so that
+       the leaf net's guides hold both halves.
+     - the route log (run C17)
+
+Run C17 gave the following for these findings. C24: hold at ff was
++0.028 ns in the sign-off, as in C16 before the split. C26: the worst
+clock pin read 142.5 ps at tt (C16: 150.51 ps). C27: the skew was 0.437
+ns at ss and 0.177 ns at ff. C28: setup at ss was +0.103 ns and the
+stage-slack check passed. C29: the load check passed at every corner.
+C25 waits for the ECO level's route.

@@ -30,13 +30,14 @@ the same sign-off figures, and whose ``make views`` wrote the same views
 apart from dates and build paths in file headers.
 
 Release 1.1, which adds clock gates to the channels and rebuilds the
-clk_core tree for power, is not signed off yet, and every figure and view
-in these notes is that of release 1.0. Its first route (run C15, not a
-release) keeps the outline, pins, macros, keep-out and power grid, and
-differs for the chip in two ways: the mean clk_core arrival at the
-registers is 5.573 ns at ss_100C_1v60 and 2.049 ns at ff_n40C_1v95
-(release 1.0: 5.134 and 1.904 ns), and the block's power on the workload
-is 111.6 mW at tt_025C_1v80 (release 1.0: 132.7 mW).
+clk_core tree for power, is signed off at its frozen level only (run C17,
+commit 01a0cd0), and every figure and view in these notes is that of
+release 1.0. The frozen level of 1.1 keeps the outline, pins, macros,
+keep-out and power grid, and differs for the chip in two ways: the mean
+clk_core arrival at the registers is 5.605 ns at ss_100C_1v60 and 2.060
+ns at ff_n40C_1v95 (release 1.0: 5.134 and 1.904 ns), and the block's
+power on the workload is 111.7 mW at tt_025C_1v80 (release 1.0: 132.7
+mW). Its views have not been written.
 
 1.1 Hand-off files
 ------------------

@@ -793,7 +793,7 @@ is a new frozen design (section 13), and its route repeats the repair in
 the same way, together with the trim of the clk_core taps (section 11.1).
 
 Two limits escaped that repair on the first route with the trim (run
-C16). The nine registers behind one clkbuf_16 leaf buffer read 150.51 ps
+C16). The eight registers behind one clkbuf_16 leaf buffer read 150.51 ps
 of clock slew at tt_025C_1v80 (limit 150 ps, 0.244 ns at ss_100C_1v60),
 because the repair keeps clock nets as they are, and bank 3's SRAM
 dout0[12] drove 28.33 fF against its 27.56 fF limit, which the timer's
@@ -945,8 +945,8 @@ band's arrived 0.40 to 0.51 ns before the others, and three SRAM clock
 pins driven from its tree 0.39 to 0.52 ns before the register mean.
 Release 1.0 grew from 0.256 to 0.624 ns in the same way. The trim on the
 route is there for this: on C15's routed database, with placement
-estimates for the nets that it changes, it put two clkbuf_2 ahead of seven
-of the control band's eight taps and one ahead of the eighth, and one or
+estimates for the nets that it changes, it put two clkbuf_2 ahead of five
+of the control band's six taps and one ahead of the sixth, and one or
 two ahead of four SRAM clock drivers (17 buffers), and took the skew to
 0.493 ns and the SRAM clock pins to within 0.28 ns of the mean (trial
 T20). In the same estimate the mean register arrival rose from 5.573 to
@@ -956,7 +956,13 @@ included, went from +0.094 to +0.086 ns at ff, with the block's worst
 setup (+0.200 ns) and hold (+0.022 ns) unchanged. The route session times
 hold at both corners with scan_en free, so a shift path that the trim
 brings under the hold margin shows in its report, and the route repair
-then keeps the sizes that would worsen it.
+then keeps the sizes that would worsen it. On the route of run C16 the
+trim put 19 buffers in (two or three ahead of each of the control band's
+six taps, one or two ahead of four SRAM clock drivers), and the next
+round's extraction read a skew of 0.437 ns at ss, SRAM clock pins within
+0.273 ns of the mean and the mean at 5.605 ns. Run C17, with the route
+limits of section 9.7 added, gave the same tree figures in its sign-off
+and own checks (0.437 ns at ss and 0.177 ns at ff).
 
 The project's limits for the built trees are given in the following table.
 They are checked at both corners on the extracted layout.

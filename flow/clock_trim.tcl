@@ -28,6 +28,8 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # register arrivals as the project's clock-tree check measures them, and
 # the guide cover of a moved buffer, shared with the ECO's clock balance
 source [file join [file dirname [info script]] .. eco clock_balance.tcl]
+# route_copy_guides and route_place_new
+source [file join [file dirname [info script]] route_limits.tcl]
 
 # Delay of one clkbuf_2 ahead of a tap or an SRAM clock driver at
 # ss_100C_1v60, as the tree stage's balance takes it
@@ -64,13 +66,8 @@ proc clock_trim_chain {inst count} {
         $input connect $output
         [$buffer findITerm X] connect $output
         [$buffer findITerm A] connect $driven
-        foreach guide [$net getGuides] {
-            set copy [odb::dbGuide_create $output [$guide getLayer] [$guide getViaLayer] \
-                          [$guide getBox] [$guide isCongested]]
-            $copy setIsJumper [$guide isJumper]
-            $copy setIsConnectedToTerm [$guide isConnectedToTerm]
-        }
-        dict set ::clock_trim_pins [$buffer getName] [list $pin_x $pin_y]
+        route_copy_guides $net $output
+        dict set ::clock_trim_pins [$buffer getName] [list A [list $pin_x $pin_y] X [list $pin_x $pin_y]]
         lappend buffers $buffer
     }
     dict set ::clock_trim_nets [$net getName] $net
@@ -144,36 +141,7 @@ proc clock_trim {limit sram_limit margin derate} {
     if {![llength $buffers]} {
         return 0
     }
-    global_connect
-
-    # Only the new buffers move
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-
-    set widened 0
-    foreach buffer $buffers {
-        set input_pin [dict get $::clock_trim_pins [$buffer getName]]
-        foreach term {A X} {
-            set iterm [$buffer findITerm $term]
-            lassign [$iterm getAvgXY] found x y
-            incr widened [clock_balance_cover [$iterm getNet] {*}$input_pin $x $y]
-        }
-    }
-    dict for {name net} $::clock_trim_nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
+    set widened [route_place_new $buffers $::clock_trim_pins $::clock_trim_nets]
     puts "clock trim: [llength $buffers] buffers, $widened guides widened,\
         wires of [dict size $::clock_trim_nets] nets removed"
     return [llength $buffers]

@@ -49,7 +49,6 @@ antenna_rounds first 5
 set ::reports $reports
 source [file join [file dirname [info script]] route_repair.tcl]
 source [file join [file dirname [info script]] clock_trim.tcl]
-source [file join [file dirname [info script]] route_limits.tcl]
 set clock_limit [expr {0.05 * [get_property [get_clocks clk_core] period]}]
 set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {

@@ -2,14 +2,61 @@
 # route_limits.tcl    Clock-pin slew and macro loads, route session
 #------------------------------------------------------------------------------
 
-# Sourced by detail_route.tcl after route_repair.tcl and clock_trim.tcl, and
-# called in each round after the trim. Run C16's sign-off failed two items
-# that the route repair does not see. The clock pins of the nine registers
+# Sourced by clock_trim.tcl and by the ECO's route, and called in each
+# round after the trim. Run C16's sign-off failed two items
+# that the route repair does not see. The clock pins of the eight registers
 # behind one clkbuf_16 leaf buffer read 150.51 ps at tt_025C_1v80 (limit 150
 # ps), 0.244 ns at ss_100C_1v60, and the repair leaves clock nets alone.
 # Bank 3's SRAM dout0[12] drove 28.33 fF against its 27.56 fF limit at ss,
 # which the timer's violation count and report_check_types did not list,
 # although max_capacitance_check_slack read -0.77 fF.
+
+proc route_copy_guides {from to} {
+    foreach guide [$from getGuides] {
+        set copy [odb::dbGuide_create $to [$guide getLayer] [$guide getViaLayer] \
+                      [$guide getBox] [$guide isCongested]]
+        $copy setIsJumper [$guide isJumper]
+        $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+    }
+}
+
+# New cells are legalized with every other cell locked. Where the legalizer
+# moved one out of its nets' guides, the guides that hold the pin it was
+# placed for ({A {x y} X {x y}} in pins) are widened to its gcell
+# (clock_balance_cover), and the nets that the cells split lose their
+# wires. Returns the number of guides widened.
+proc route_place_new {buffers pins nets} {
+    set block [ord::get_db_block]
+    global_connect
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set widened 0
+    foreach buffer $buffers {
+        dict for {term pin} [dict get $pins [$buffer getName]] {
+            set iterm [$buffer findITerm $term]
+            lassign [$iterm getAvgXY] found x y
+            incr widened [clock_balance_cover [$iterm getNet] {*}$pin $x $y]
+        }
+    }
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    return $widened
+}
 
 # Clock leaves whose register clock pins read over the target at ss get a
 # second driver of the same master beside the first, which takes the half
@@ -72,12 +119,7 @@ proc route_limits_clock_leaves {target} {
             $iterm disconnect
             $iterm connect $split
         }
-        foreach guide [$net getGuides] {
-            set copy [odb::dbGuide_create $split [$guide getLayer] [$guide getViaLayer] \
-                          [$guide getBox] [$guide isCongested]]
-            $copy setIsJumper [$guide isJumper]
-            $copy setIsConnectedToTerm [$guide isConnectedToTerm]
-        }
+        route_copy_guides $net $split
         dict set ::route_limits_nets [$net getName] $net
         dict set ::route_limits_nets [[$input getNet] getName] [$input getNet]
         lassign [$input getAvgXY] found input_x input_y
@@ -131,12 +173,7 @@ proc route_limits_macro_loads {margin} {
             }
         }
         [$buffer findITerm A] connect $net
-        foreach guide [$net getGuides] {
-            set copy [odb::dbGuide_create $output [$guide getLayer] [$guide getViaLayer] \
-                          [$guide getBox] [$guide isCongested]]
-            $copy setIsJumper [$guide isJumper]
-            $copy setIsConnectedToTerm [$guide isConnectedToTerm]
-        }
+        route_copy_guides $net $output
         dict set ::route_limits_nets [$net getName] $net
         dict set ::route_limits_pins [$buffer getName] [list A [list $x $y] X [list $x $y]]
         lappend buffers $buffer
@@ -146,44 +183,15 @@ proc route_limits_macro_loads {margin} {
     return $buffers
 }
 
-# Both repairs, the new cells legalized alone and their guides widened
-# where the legalizer moved them out; returns the number of cells added
+# Both repairs; returns the number of cells added
 proc route_limits {slew_target cap_margin} {
-    set block [ord::get_db_block]
     set ::route_limits_nets {}
     set ::route_limits_pins {}
     set buffers [concat [route_limits_clock_leaves $slew_target] [route_limits_macro_loads $cap_margin]]
     if {![llength $buffers]} {
         return 0
     }
-    global_connect
-
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-
-    set widened 0
-    foreach buffer $buffers {
-        dict for {term pin} [dict get $::route_limits_pins [$buffer getName]] {
-            set iterm [$buffer findITerm $term]
-            lassign [$iterm getAvgXY] found x y
-            incr widened [clock_balance_cover [$iterm getNet] {*}$pin $x $y]
-        }
-    }
-    dict for {name net} $::route_limits_nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
+    set widened [route_place_new $buffers $::route_limits_pins $::route_limits_nets]
     puts "route_limits: [llength $buffers] cells, $widened guides widened,\
         wires of [dict size $::route_limits_nets] nets removed"
     return [llength $buffers]

@@ -393,6 +393,66 @@ macros as openroad reports it (design area and utilization over the core).
      - n/a
      - n/a
      - n/a
+   * - T20 trim of the taps on C15's route (estimate)
+     - 144cd18
+     - 17 delay buffers; skew 0.787 to 0.493 ns at ss
+     - +0.200 (unchanged)
+     - n/a
+     - +0.022 (unchanged)
+     - n/a
+     - n/a
+     - n/a
+   * - C16 release 1.1 frozen level, route with the trim
+     - e49fa30
+     - final database; skew 0.437 ns at ss; sign-off 27 checks passed,
+       failed clock-pin slew at tt (150.51 ps) and one SRAM output load
+       (28.33 fF); own checks stopped; ECO on its database (section 5 of
+       the record)
+     - +0.104 at ss (sign-off)
+     - 0
+     - +0.028 at ff (sign-off)
+     - 0
+     - 0 (kit deck), router 0
+     - 6,699,117 um2 die, 46.9%
+   * - T21 route limits on C16's route (estimate)
+     - 01a0cd0
+     - one leaf split, one SRAM output buffered; worst clock pin 0.229 ns
+       at ss, load slack +3.0 fF
+     - +0.103 (unchanged)
+     - n/a
+     - +0.021 (unchanged)
+     - n/a
+     - n/a
+     - n/a
+   * - C17 release 1.1 frozen level, route with the trim and limits
+     - 01a0cd0
+     - final database; SIGNOFF PASS, 29 checks; every own check passed;
+       skew 0.437 ns at ss; logic power 28.19 mW
+     - +0.103 at ss (sign-off)
+     - 0
+     - +0.028 at ff (sign-off)
+     - 0
+     - 0 (kit deck), router 0
+     - 6,699,117 um2 die, 46.9%
+   * - E9 ECO of C16's database
+     - e49fa30
+     - 4_route stopped in its second repair round (STA-2201 on a
+       scan-enable endpoint), no ECO database
+     - -0.020 after its first repair's route
+     - n/a
+     - +0.027
+     - 0
+     - n/a
+     - n/a
+   * - E10 ECO of C17's database
+     - 1f815b8
+     - stopped in its route to end the session
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 2. Records
 ==========
@@ -427,9 +487,10 @@ Each decisive run has a short record beside this table:
 - R3 and T9: r3_release.rst
 - T10 to T17: t10_clock_power.rst
 - C15, T18 and T19: c15_frozen_1_1.rst
+- T20, C16, T21, C17, E9 and E10: c16_trim_1_1.rst
 
 The main figures of the latest recorded runs, against which the sign-off's
 record check compares later runs, are in signoff.csv: the frozen level's
-from C15 (release 1.1) and the ECO level's from R2, which R3 repeated
+from C17 (release 1.1) and the ECO level's from R2, which R3 repeated
 (release 1.0). The sign-off command writes that file in a run with
 ``--record``.

@@ -14,33 +14,39 @@ The picture shows the routed block of the frozen level (run C14, met2 to
 met4): the channel band along the south edge, the two SRAM rows with the
 access channel between them and the column gaps that carry the north-south
 wires, the control band, and the fuse keep-out in the north-east corner.
+The same view of release 1.1's frozen level (run C17) is
+runs/layout_routed_1_1.png.
 
 ## Status
 
 Release 1.0 (commit 89f96bd, run R3) is signed off at both levels. Release
-1.1, which cuts the clock network's power, is **not signed off yet**.
+1.1, which cuts the clock network's power, is signed off at the frozen
+level (run C17) and **not yet at the ECO level**.
 
 - Release 1.1 puts the channels' state and grey registers behind two new
   clock gates each (plan section 4.2) and builds the clk_core tree with a
   tap for the gates and a tap for the ungated registers in each slice
   (plan section 11.1). The choices were ranked on the clock-tree stage
   (runs T10 to T17, runs/t10_clock_power.rst).
-- Run C15, the first route of 1.1's frozen level (commit e6680a1,
-  runs/c15_frozen_1_1.rst), gave a logic power of 28.10 mW against the
-  goal of 36.0 mW (release 1.0: 49.17 mW), setup +0.201 ns at ss and hold
-  +0.029 ns at ff, DRC 0 and LVS clean. Its sign-off failed only on the
-  pending row of the met goal, which now names the ECO level alone.
-  Balancing C15's route in place (trial T18) stopped in the router.
-- Open in signoff/pending: the clk_core register skew of C15 (0.787 ns at
-  ss against the plan's 0.625 ns) with one SRAM clock pin 0.523 ns from
-  the register mean (limit 0.5 ns). The flow balances the tree on
-  placement parasitics, and on the route the control band's taps arrive
-  0.40 to 0.51 ns before the others. Also open:
-  the power goal of the ECO level, whose 1.1 route has not been made (its
-  first three stages ran on C15's database: setup -0.214 ns under the kit
-  update, +0.065 ns after 11 resizes).
-- Not yet run for 1.1: a clean `make signoff` of both levels, `make views`
-  and `signoff run --release`.
+- The taps are balanced on placement parasitics, and on the route the
+  control band's arrived 0.40 to 0.51 ns early (run C15, skew 0.787 ns).
+  The route session now trims them with clkbuf_2 chains on its own
+  extraction, splits clock leaves and buffers SRAM outputs that come close
+  to their limits, and routes the changes again (plan sections 9.7 and
+  11.1, runs C16 and C17, runs/c16_trim_1_1.rst).
+- Frozen level, run C17 (commit 01a0cd0): SIGNOFF PASS, 29 checks, and
+  every own check passed. Logic power 28.19 mW against the goal of 36.0
+  mW (release 1.0: 49.17 mW), setup +0.103 ns at ss, hold +0.028 ns at
+  ff, clk_core register skew 0.437 ns at ss (limit 0.625 ns), port skew
+  0.276 ns, clock-pin slew 142.5 ps at tt, DRC 0, LVS clean.
+- ECO level: not signed off for 1.1. The ECO of C16's database (run E9)
+  stopped in its second repair round on a fault of the route repair,
+  which commit 1f815b8 corrects; the ECO of C17's database (E10) was
+  stopped before its route ended. Open in signoff/pending: the ECO
+  level's power goal (release 1.0's ECO level: 50.02 mW).
+- Not yet run for 1.1: the ECO level's route and sign-off, one clean
+  `make signoff` of both levels, `make views` and `signoff run
+  --release`.
 
 The logic power (total less the SRAMs' Liberty power and 6 mW estimate
 each) is broken down in the following table, from the sign-off's power
@@ -48,18 +54,21 @@ check at tt_025C_1v80 on the workload. Release 1.0's ECO level gave 133.51
 mW in all (50.02 mW of logic) in run R3; its split and 1.1's ECO level
 are not available.
 
-| Figure (mW) | 1.0 frozen (R3) | 1.1 frozen (C15) |
+| Figure (mW) | 1.0 frozen (R3) | 1.1 frozen (C17) |
 |---|---|---|
-| Total | 132.66 | 111.60 |
+| Total | 132.66 | 111.68 |
 | SRAM macros (Liberty and estimate) | 83.49 | 83.49 |
-| Logic (goal 36.0) | 49.17 | 28.10 |
-| Clock network | 30.27 | 18.56 |
-| Sequential | 18.30 | 8.89 |
+| Logic (goal 36.0) | 49.17 | 28.19 |
+| Clock network | 30.27 | 18.65 |
+| Sequential | 18.30 | 8.88 |
 | Combinational | 0.59 | 0.65 |
 | Leakage | 0.14 | 0.14 |
 
-The detailed route of 1.1's frozen level took 1 h 23 min with 10 threads
-(C15); release 1.0's took 1 h 47 min in R3.
+The detailed route of 1.1's frozen level took 1 h 09 min with 10 threads
+alone (C16, three repair rounds in the session) and 1 h 37 min beside an
+ECO route (C17); release 1.0's took 1 h 47 min in R3. The ECO level's
+route of 1.1 has not been timed to its end (E9 stopped after 2 h 10
+min); release 1.0's took 2 h 43 min in R3.
 
 Release 1.0, as signed off:
 
