@@ -196,6 +196,13 @@ setup under the updated rules from -0.295 ns to +0.005 ns by 8 resized
 cells. It was stopped in its route (4_route) to end the session, so it
 gave no ECO database.
 
+Commits 1f815b8 and 32c04d0 change scripts of the route stage after C17:
+the route repair's endpoint slack, and the guide copy and legalization
+that the trim and the route limits now share. Trials T20 and T21 repeat
+to the line with the shared procedures, and C17's route never called the
+endpoint procedure, so a build of those commits is expected to give
+C17's database. This has not been shown by a build.
+
 6. What follows
 ===============
 
