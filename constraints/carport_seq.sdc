@@ -207,9 +207,13 @@ foreach {pin bound} $reset_bounds {
 # synchronizers with address and data held. One destination period keeps a
 # pointer and its FIFO word, or a toggle and its held fields, within one
 # synchronizer cycle. No path joins clk_data and clk_reg.
+#
+# The read pointer into clk_data can change on consecutive clk_core edges,
+# so its bits are bounded by the clk_core period. A wider skew between two
+# bits lets a clk_data sample read a code the pointer never held.
 set crossings [list \
     clk_data clk_core $core_period \
-    clk_core clk_data $data_period \
+    clk_core clk_data [expr {min($core_period, $data_period)}] \
     clk_reg  clk_core $core_period \
     clk_core clk_reg  $reg_period]
 foreach {from to bound} $crossings {

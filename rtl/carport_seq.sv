@@ -33,6 +33,7 @@ module carport_seq #(
 
   // Resets
   logic                    core_reset_n;
+  logic                    core_stop_n;
   logic                    core_hold;
   logic                    core_data_clear_n;
   logic                    core_reg_clear_n;
@@ -98,6 +99,7 @@ module carport_seq #(
     .rst_reg_n         (rst_reg_n),
     .scan_mode         (scan_mode),
     .core_reset_n      (core_reset_n),
+    .core_stop_n       (core_stop_n),
     .core_hold         (core_hold),
     .core_data_clear_n (core_data_clear_n),
     .core_reg_clear_n  (core_reg_clear_n),
@@ -121,7 +123,7 @@ module carport_seq #(
     .NUM_BANKS (NUM_BANKS)
   ) u_fire_control (
     .clk_core     (clk_core),
-    .rst_n        (core_reset_n),
+    .rst_n        (core_stop_n),
     .fire_trig    (fire_trig),
     .length       (length),
     .bank_busy    (bank_busy),
@@ -218,6 +220,7 @@ module carport_seq #(
     ) u_bank (
       .clk_core       (clk_core),
       .rst_n          (core_reset_n),
+      .stop_n         (core_stop_n),
       .scan_en        (scan_en),
       .fire_tick      (fire_tick),
       .fire_run       (fire_run),

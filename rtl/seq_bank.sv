@@ -7,6 +7,7 @@ module seq_bank #(
 ) (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        stop_n,
   input  logic        scan_en,
   input  logic [10:0] fire_tick,
   input  logic        fire_run,
@@ -162,6 +163,7 @@ module seq_bank #(
     seq_channel u_channel (
       .clk_core         (clk_core),
       .rst_n            (rst_n),
+      .stop_n           (stop_n),
       .scan_en          (scan_en),
       .tick             (tick),
       .run              (run),

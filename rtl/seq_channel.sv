@@ -5,6 +5,7 @@
 module seq_channel (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        stop_n,
   input  logic        scan_en,
   input  logic [10:0] tick,
   input  logic        run,
@@ -83,8 +84,8 @@ module seq_channel (
   // Rail register
   // ==========================================================================
 
-  always_ff @(posedge state_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge state_clock or negedge stop_n) begin
+    if (!stop_n) begin
       rail <= '0;
     end else if (match & rail_switch) begin
       rail <= next_rail;

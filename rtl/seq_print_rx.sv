@@ -262,13 +262,16 @@ module seq_print_rx #(
     if (!core_reset_n) begin
       grey_valid <= 1'b0;
       grey_swap  <= 1'b0;
-      grey_clear <= 1'b0;
     end else begin
       grey_valid <= take & (frame_state != FRAME_DISCARD);
       grey_swap  <= swap;
-      grey_clear <= data_hold;
     end
   end
+
+  // The clear leaves a register ahead of the swap, because the frame state
+  // is cleared at the edge that raises the hold. A swap sampled at the next
+  // edge then finds the frame gone and the back levels cleared first.
+  assign grey_clear = data_hold;
 
   always_ff @(posedge clk_core) begin
     if (take) begin

@@ -13,6 +13,7 @@ module seq_reset_control (
 
   // clk_core
   output logic core_reset_n,
+  output logic core_stop_n,
   output logic core_hold,
   output logic core_data_clear_n,
   output logic core_reg_clear_n,
@@ -34,6 +35,7 @@ module seq_reset_control (
 
   // Core reset
   logic core_pin_n;
+  logic core_stop_pin_n;
   logic core_ack_data;
   logic core_ack_reg;
   logic core_enter_n;
@@ -55,6 +57,7 @@ module seq_reset_control (
   logic data_core_pin_n;
   logic reg_core_pin_n;
   logic reg_core_hold;
+  logic reg_core_clear;
   logic core_reg_hold;
 
   // Each domain raises its hold when its pin falls. The other domains close
@@ -86,7 +89,7 @@ module seq_reset_control (
   seq_sync u_core_ack_reg (
     .clock   (clk_core),
     .reset_n (1'b1),
-    .d       (reg_core_hold),
+    .d       (reg_core_clear),
     .q       (core_ack_reg)
   );
 
@@ -97,6 +100,18 @@ module seq_reset_control (
   end
 
   assign core_reset_n = scan_mode ? rst_core_n : core_enter_n;
+
+  // The rails, the fire control and the fault pins feed no crossing, so they
+  // stop as soon as the pin falls rather than after the acknowledges, and
+  // are released with the internal reset.
+  seq_reset_sync u_core_stop (
+    .clock       (clk_core),
+    .reset_in_n  (rst_core_n),
+    .scan_mode   (scan_mode),
+    .reset_out_n (core_stop_pin_n)
+  );
+
+  assign core_stop_n = core_reset_n & core_stop_pin_n;
 
   // Data and register resets seen here
   seq_sync u_data_hold_core (
@@ -220,8 +235,15 @@ module seq_reset_control (
     .q       (reg_core_hold)
   );
 
-  assign reg_core_closing = ~reg_core_pin_n;
-  assign reg_clear_n      = reg_reset_n & (scan_mode | ~reg_core_hold);
+  // Both synchronizers close the port, and the clear follows the hold one
+  // edge later. A completion loaded at the edge that closes the port then
+  // keeps its acknowledge for a cycle, whichever synchronizer changes first.
+  always_ff @(posedge clk_reg) begin
+    reg_core_clear <= reg_core_hold;
+  end
+
+  assign reg_core_closing = ~reg_core_pin_n | reg_core_hold;
+  assign reg_clear_n      = reg_reset_n & (scan_mode | ~reg_core_clear);
   assign reg_port_n       = reg_clear_n & reg_pin_n;
   assign reg_output_n     = reg_reset_n & reg_pin_n;
 

@@ -41,7 +41,7 @@ module gate_hold_check (
   logic       state_idle, grey_idle;
 
   seq_channel dut (
-    .clk_core (clock), .rst_n (1'b1), .scan_en, .tick, .run, .start, .grant,
+    .clk_core (clock), .rst_n (1'b1), .stop_n (1'b1), .scan_en, .tick, .run, .start, .grant,
     .write_select, .write_arm, .write_next_rail, .write_switch, .write_edge_tick,
     .write_edge_class, .write_step, .write_last, .grey_load, .grey_level,
     .grey_swap, .grey_clear, .rail, .request, .done, .step (), .edge_tick (),

@@ -96,7 +96,7 @@ reason = "sampled by two-flop synchronizers in each clock; the core reset assert
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_reset_control.core_hold", "u_reset_control.data_hold", "u_reset_control.reg_hold",
-          "u_reset_control.u_core_hold_data.q", "u_reset_control.u_core_hold_reg.q",
+          "u_reset_control.u_core_hold_data.q", "u_reset_control.reg_core_clear",
           "u_reset_control.u_data_hold_core.q", "u_reset_control.u_reg_hold_core.q"]
 reason = "reset holds and their acknowledges, levels held for many cycles of the receiving clock"
 
@@ -112,14 +112,14 @@ reason   = "Gray-coded FIFO pointers and the frame release toggle; each half is 
 scheme   = "synchroniser"
 from     = ["u_reg_port.request_toggle", "u_reg_port.complete_toggle"]
 gated_by = ["u_reset_control.core_enter_n", "u_reset_control.u_reg_hold_core.q",
-            "u_reset_control.reg_enter_n", "u_reset_control.u_core_hold_reg.q"]
+            "u_reset_control.reg_enter_n", "u_reset_control.reg_core_clear"]
 reason   = "register bridge request and completion toggles; each half is cleared by its own domain's reset and the other domain's synchronized hold"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_print_rx.fifo*"]
 to     = ["u_print_rx.word_data", "u_print_rx.word_last"]
-reason = "FIFO entries, written before the write pointer moves and read under the synchronized pointer"
+reason = "FIFO entries, written at the clk_data edge that moves the write pointer; a word is read at least two clk_core edges after the first synchronizer stage samples the new pointer, and the path is bounded by 12.5 ns"
 
 [[crossing]]
 scheme = "qualified"
