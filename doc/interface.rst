@@ -71,9 +71,9 @@ table.
 ==============  ==========================================
 Output          Value
 ==============  ==========================================
-rail_sel        0 (after rst_core_n)
-fault_parity    0 (after rst_core_n)
-fault_dwell     0 (after rst_core_n)
+rail_sel        0 from the assertion of rst_core_n
+fault_parity    0 from the assertion of rst_core_n
+fault_dwell     0 from the assertion of rst_core_n
 pd_ready        0 while closed by rst_data_n or rst_core_n
 reg_ack         0 while closed by rst_reg_n or rst_core_n
 reg_rdata       0 (after rst_reg_n)
@@ -210,6 +210,10 @@ rst_reg_n during an SRAM write              the word is written in full or
                                             not at all
 rst_core_n and rst_data_n or rst_reg_n      each reset's effect as if
 together                                    applied alone
+rst_data_n asserted close to E              order is free: UNDERRUN with
+                                            every channel at level 0, or
+                                            the frame used without
+                                            UNDERRUN
 ==========================================  ===============================
 
 6. Timing at the ports

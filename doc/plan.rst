@@ -81,6 +81,20 @@ applied in two steps:
    domains stay closed and clear until they have seen the internal reset of
    the originating domain released.
 
+The rails, the fire control and the fault pins feed no crossing, so they do
+not wait for the acknowledges. They are held at their reset values from the
+moment ``rst_core_n`` asserts until the internal core reset is released.
+
+A domain that closes its port and clears its crossing half does so in that
+order. The register port closes at the clk_reg edge at which either the
+synchronized ``rst_core_n`` or the synchronized core hold is first seen, and
+the clk_reg half of the bridge is cleared one clk_reg edge later. A
+completion that arrives at the closing edge is therefore acknowledged for one
+clk_reg cycle before ``reg_ack`` falls. The grey back buffers are cleared one
+register ahead of the swap, so a swap sampled in the same cycle as the
+clearing of the frame state finds both the frame state and the back levels
+cleared.
+
 The domains and crossings touched by each reset are listed in the following
 table.
 
@@ -98,7 +112,8 @@ rst_reg_n      register bridge completion half           reg_ack
 What each reset does, as seen from outside, is given in the following list.
 
 - ``rst_core_n``: every channel, refill engine, fire control, control
-  register and status bit returns to its reset value. Rails return to rail 0.
+  register and status bit returns to its reset value. Rails return to rail 0
+  and both fault pins to 0 as the pin asserts.
   The SRAM contents are kept. A register transfer that is open is dropped, and
   is performed again after the reset if ``reg_req`` is still high. If the
   print-data stream was in mid-frame, the receiver discards the words up to
@@ -394,6 +409,13 @@ Gray-coded pointers, and are written into the channels' back grey levels in
 word order. ``pd_ready`` is 0 while the FIFO is full, and from the edge that
 accepts ``pd_last`` until the frame has been used by a swap or discarded. The
 sequencer therefore holds at most one complete frame ahead of the fire cycle.
+
+A word is read at least two clk_core edges after the first synchronizer stage
+samples the write pointer that covers it. The read pointer can change at
+consecutive clk_core edges, so every path between clk_core and clk_data is
+bounded by the 12.5 ns clk_core period, in both directions. A wider skew
+between two bits of the pointer would let a clk_data sample read a code that
+the pointer never held.
 
 6.3 Swap
 --------
