@@ -87,9 +87,10 @@ reg_rdata       0 (after rst_reg_n)
 
 A trigger is a rising edge of ``fire_trig`` as sampled by clk_core: a sample
 of 1 after a sample of 0. The sample before the first after rst_core_n counts
-as 1, so a level held high through a reset is not a trigger. A rail edge
-programmed for tick t of an accepted fire cycle changes ``rail_sel`` at edge
-E+3+t.
+as 1, so a level held high through a reset is not a trigger. With R1 the first
+clk_core edge that samples ``rst_core_n`` high, ``fire_trig`` is first sampled
+at edge R4. A rail edge programmed for tick t of an accepted fire cycle changes
+``rail_sel`` at edge E+3+t.
 
 3.2 Print-data stream
 ---------------------
@@ -109,10 +110,13 @@ A transfer follows the sequence below.
 2. The sequencer performs the access and raises ``reg_ack``. For a read,
    ``reg_rdata`` is valid while ``reg_ack`` is 1 and holds until the next
    acknowledge. A write returns ``reg_rdata`` = 0.
-3. The requester lowers ``reg_req``. The sequencer then lowers ``reg_ack``.
+3. The requester lowers ``reg_req``. The sequencer then lowers ``reg_ack``
+   at the first clk_reg edge that samples ``reg_req`` at 0.
 4. The requester may raise ``reg_req`` again once ``reg_ack`` is 0.
 
-A transfer takes at most 8 clk_reg cycles from ``reg_req`` to ``reg_ack``.
+A transfer takes at most 8 clk_reg cycles from the clk_reg edge that first
+samples ``reg_req`` at 1, or from the port's opening after a reset, to the
+edge that raises ``reg_ack``.
 A request that is high when the port opens after a reset is performed then,
 even if it had been acknowledged before the reset.
 
@@ -136,7 +140,8 @@ Address         Name         Access  Content
 0x0000          ID           R       0xCA5E_0000 + NUM_BANKS
 0x0001          LENGTH       RW      fire cycle length L, bits 10:0
 0x0002          STATUS       R       state and sticky status bits
-0x0003          CLEAR        W       1 clears the STATUS bit in place
+0x0003          CLEAR        W       1 clears the STATUS bit in place,
+                                     reads 0
 0x0004-0x0FFF   reserved     R       reads 0, writes ignored
 0x1000-0x1FFF   SRAM window  RW      bank = bits 11:9, word = bits 8:0
 0x2000-0xFFFF   reserved     R       reads 0, writes ignored
@@ -197,19 +202,27 @@ Trigger between E+L+4 and E+L+7             order is free: accepted or
 Two requests of one bank in one cycle       both served, lower channel
                                             first after the last served,
                                             round robin
-Stream word accepted less than 12 clk_core  order is free: used by this
-cycles before E                             swap or the next one
+Stream word accepted less than 12 clk_core  the word may miss this swap,
+cycles before E                             which then finds its frame
+                                            missing or partial
+                                            (Carport-SEQ specification,
+                                            section 6.4)
 Stream word against the swap at the same    the swap is ordered in the
 core cycle                                  word stream; a word broadcast
                                             after it goes to the new back
                                             buffer
-Register write to LENGTH and a trigger      order is free within 8 clk_reg
-                                            cycles of the acknowledge
+Register write to LENGTH and a trigger      a write acknowledged before E
+                                            is used from that fire cycle
+                                            on. For one still open at E
+                                            the order is free
 CLEAR of a bit and its event in one cycle   the bit stays set
 rst_reg_n during an SRAM write              the word is written in full or
                                             not at all
 rst_core_n and rst_data_n or rst_reg_n      each reset's effect as if
-together                                    applied alone
+together                                    applied alone. In mid-frame,
+                                            the next word after both is
+                                            word 0 and nothing is
+                                            discarded
 rst_data_n asserted close to E              order is free: UNDERRUN with
                                             every channel at level 0, or
                                             the frame used without

@@ -59,7 +59,9 @@ clk_data    16 ns           50 ns            print-data stream, FIFO write
 clk_reg     40 ns           50 ns            register port handshake
 ==========  ==============  ===============  ==============================
 
-Both SRAM ports are clocked by clk_core.
+Each clock may run with a period up to 5% longer than in the table, never
+shorter. clk_data and clk_reg may stop between transfers while no reset is
+asserted. Both SRAM ports are clocked by clk_core.
 
 2.2 Resets
 ----------
@@ -162,6 +164,7 @@ clk_core, one on clk_data and one on clk_reg.
 ----------
 
 Each bank has one 512 x 32 SRAM. Port 0 reads and writes, port 1 only reads.
+Channel n is channel n mod 32 of bank n / 32.
 A nozzle (channel c of the bank, 0 to 31) owns the 16 words at
 ``{c[4:0], index[3:0]}``. Word 0 is the trim word and is read on port 1. Words
 1 to 15 are the step words and are read on port 0. The register port reads and
@@ -226,9 +229,10 @@ control is idle. Then:
 4. From tick 40 on, channels switch their rails. A rail edge that is due at
    tick t appears on ``rail_sel`` at edge E+3+t.
 5. Matches stop at tick L, the programmed length (register LENGTH), or earlier
-   when every channel is done. Open refill requests are then cancelled. The
-   fire control returns to idle once every bank reports its refill pipeline
-   empty.
+   when every channel is done. Requests not yet picked are then cancelled
+   without a fault, and a refill already picked is written back and reports
+   its fault. The fire control returns to idle once every bank reports its
+   refill pipeline empty.
 
 A trigger sampled while the fire control is not idle is ignored and sets the
 OVERRUN status bit. A trigger sampled at edge E+L+8 or later is always
@@ -236,9 +240,9 @@ accepted after a fire cycle that ran to tick L. A trigger sampled at edge
 E+L+3 or earlier is always ignored. In between, the outcome depends on the
 refills still in flight. The minimum trigger period is therefore L+8 cycles.
 
-When every channel is done before tick L, matches stop at the tick after the
-done state is seen, and the fire control is idle again at most 12 cycles
-later.
+When every channel is done before tick L, the fire control is idle again, and
+accepts a trigger, no later than 12 clk_core cycles after the later of the
+start of tick 40 and the edge that sets the last channel's done flag.
 
 4.2 Channel state
 -----------------
@@ -407,7 +411,9 @@ word is accepted at a rising edge of clk_data at which ``pd_valid`` and
 The words cross to clk_core through an 8-word asynchronous FIFO with
 Gray-coded pointers, and are written into the channels' back grey levels in
 word order. ``pd_ready`` is 0 while the FIFO is full, and from the edge that
-accepts ``pd_last`` until the frame has been used by a swap or discarded. The
+accepts ``pd_last`` until the frame has been used by a swap or discarded.
+After word 15 without ``pd_last``, ``pd_ready`` stays 1 while the further
+words are discarded, and is 0 from their ``pd_last`` until the swap. The
 sequencer therefore holds at most one complete frame ahead of the fire cycle.
 
 A word is read at least two clk_core edges after the first synchronizer stage
@@ -423,7 +429,8 @@ the pointer never held.
 At each accepted trigger the back grey levels of every channel move to the
 front, and the back levels are cleared to 0. A frame whose ``pd_last`` was
 accepted at least 12 clk_core cycles before edge E is complete at the swap. A
-word accepted later may be used by this swap or the next one.
+word accepted later may miss this swap, which then finds its frame missing or
+partial (section 6.4).
 
 6.4 Frame errors
 ----------------
@@ -438,11 +445,14 @@ Trigger with no word of the    UNDERRUN set, every channel fires at grey
 next frame received            level 0
 Trigger after part of a        UNDERRUN set, channels whose word is
 frame                          missing fire at level 0, the rest of the
-                               frame up to ``pd_last`` is discarded
+                               frame up to ``pd_last`` is discarded,
+                               FRAME_ERROR also set if its ``pd_last`` is
+                               not on word 15
 ``pd_last`` before word 15     FRAME_ERROR set, missing words are level 0
-Word 15 without ``pd_last``    FRAME_ERROR set, further words discarded up
-                               to ``pd_last``
-``rst_core_n`` in mid-frame    words up to ``pd_last`` discarded
+Word 15 without ``pd_last``    FRAME_ERROR set by word 15 itself, further
+                               words discarded up to ``pd_last``
+``rst_core_n`` in mid-frame    words up to ``pd_last`` discarded, no
+                               FRAME_ERROR
 ``rst_data_n``                 partial frame lost, next word is word 0
 =============================  ===========================================
 
