@@ -67,6 +67,12 @@ from   = ["rst_data_n", "rst_reg_n"]
 reason = "each pin clears only its reset synchronizer (u_reset_control.u_data_pin, u_reset_control.u_reg_pin)"
 
 [[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_reset_control.u_core_stop.first", "u_reset_control.u_core_stop.second"]
+reason = "the pin clears the reset synchronizer of the rails, the fire control and the fault pins, which is released with the internal core reset"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["rst_core_n"]
 reason = "sampled by two-flop synchronizers in each clock; the core reset asserts only after the other domains acknowledge"
