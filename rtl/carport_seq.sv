@@ -123,7 +123,8 @@ module carport_seq #(
     .NUM_BANKS (NUM_BANKS)
   ) u_fire_control (
     .clk_core     (clk_core),
-    .rst_n        (core_stop_n),
+    .rst_n        (core_reset_n),
+    .stop_n       (core_stop_n),
     .fire_trig    (fire_trig),
     .length       (length),
     .bank_busy    (bank_busy),

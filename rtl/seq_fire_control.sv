@@ -7,6 +7,7 @@ module seq_fire_control #(
 ) (
   input  logic                 clk_core,
   input  logic                 rst_n,
+  input  logic                 stop_n,
   input  logic                 fire_trig,
   input  logic [10:0]          length,
   input  logic [NUM_BANKS-1:0] bank_busy,
@@ -114,12 +115,19 @@ module seq_fire_control #(
       parity_flag  <= 1'b0;
       dwell_flag   <= 1'b0;
       overrun_flag <= 1'b0;
-      fault_parity <= 1'b0;
-      fault_dwell  <= 1'b0;
     end else begin
       parity_flag  <= (|parity_event) | (parity_flag & ~clear[2]);
       dwell_flag   <= (|dwell_event) | (dwell_flag & ~clear[3]);
       overrun_flag <= (trigger & ~fire_idle) | (overrun_flag & ~clear[4]);
+    end
+  end
+
+  // Fault pins
+  always_ff @(posedge clk_core or negedge stop_n) begin
+    if (!stop_n) begin
+      fault_parity <= 1'b0;
+      fault_dwell  <= 1'b0;
+    end else begin
       fault_parity <= parity_flag;
       fault_dwell  <= dwell_flag;
     end

@@ -89,7 +89,7 @@ module seq_reset_control (
   seq_sync u_core_ack_reg (
     .clock   (clk_core),
     .reset_n (1'b1),
-    .d       (reg_core_clear),
+    .d       (reg_core_hold),
     .q       (core_ack_reg)
   );
 
@@ -101,9 +101,11 @@ module seq_reset_control (
 
   assign core_reset_n = scan_mode ? rst_core_n : core_enter_n;
 
-  // The rails, the fire control and the fault pins feed no crossing, so they
-  // stop as soon as the pin falls rather than after the acknowledges, and
-  // are released with the internal reset.
+  // The rail and fault-pin registers drive only output ports, so they clear
+  // as soon as the pin falls rather than after the acknowledges, and are
+  // released with the internal reset. Logic that other registers read stays
+  // on the internal reset, because an asynchronous clear there would reach
+  // its readers at any phase of clk_core.
   seq_reset_sync u_core_stop (
     .clock       (clk_core),
     .reset_in_n  (rst_core_n),
@@ -235,14 +237,14 @@ module seq_reset_control (
     .q       (reg_core_hold)
   );
 
-  // Both synchronizers close the port, and the clear follows the hold one
-  // edge later. A completion loaded at the edge that closes the port then
-  // keeps its acknowledge for a cycle, whichever synchronizer changes first.
+  // Either synchronizer closes the port, and the clear follows the hold one
+  // edge later, so a completion is never loaded at the edge at which the
+  // clear acts. The port stays closed while the clear is on, at both ends.
   always_ff @(posedge clk_reg) begin
     reg_core_clear <= reg_core_hold;
   end
 
-  assign reg_core_closing = ~reg_core_pin_n | reg_core_hold;
+  assign reg_core_closing = ~reg_core_pin_n | reg_core_hold | reg_core_clear;
   assign reg_clear_n      = reg_reset_n & (scan_mode | ~reg_core_clear);
   assign reg_port_n       = reg_clear_n & reg_pin_n;
   assign reg_output_n     = reg_reset_n & reg_pin_n;

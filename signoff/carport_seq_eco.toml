@@ -92,7 +92,7 @@ reason = "each pin clears only its reset synchronizer (u_reset_control.u_data_pi
 scheme = "reset"
 from   = ["rst_core_n"]
 to     = ["u_reset_control.u_core_stop.first", "u_reset_control.u_core_stop.second"]
-reason = "the pin clears the reset synchronizer of the rails, the fire control and the fault pins, which is released with the internal core reset"
+reason = "the pin clears the reset synchronizer of the rail and fault-pin registers, which drive only output ports and are released with the internal core reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -102,7 +102,7 @@ reason = "sampled by two-flop synchronizers in each clock; the core reset assert
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_reset_control.core_hold", "u_reset_control.data_hold", "u_reset_control.reg_hold",
-          "u_reset_control.u_core_hold_data.q", "u_reset_control.reg_core_clear",
+          "u_reset_control.u_core_hold_data.q", "u_reset_control.u_core_hold_reg.q",
           "u_reset_control.u_data_hold_core.q", "u_reset_control.u_reg_hold_core.q"]
 reason = "reset holds and their acknowledges, levels held for many cycles of the receiving clock"
 
