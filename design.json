@@ -30,8 +30,8 @@
     "top": "carport_seq_tb",
     "files": ["tb/register_port_monitor.sv", "tb/stream_monitor.sv", "tb/carport_seq_tb.sv"],
     "inc": [],
-    "data": ["tb/vectors"],
-    "seconds": 28,
+    "data": ["tb/vectors", "tests/cases/vectors"],
+    "seconds": 31,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -42,7 +42,10 @@
       "+test=reg_reset",
       "+test=resets +seed=1",
       "+test=reset_min +seed=2",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=reset_rails +vectors=tests/cases/vectors",
+      "+test=reset_transfer +vectors=tests/cases/vectors",
+      "+test=reset_swap +vectors=tests/cases/vectors"
     ]
   },
   "spec": "doc/plan.rst",

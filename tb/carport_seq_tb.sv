@@ -19,11 +19,13 @@ module carport_seq_tb;
   localparam longint      NEVER         = 64'h3FFF_FFFF_FFFF_FFFF;
   localparam realtime     DATA_PERIOD   = 16.0;
   localparam realtime     REG_PERIOD    = 40.0;
+  localparam int          CLOSE_EDGES   = 3;
 
   // register map
   localparam logic [15:0] ADDR_STATUS = 16'h0002;
   localparam logic [15:0] ADDR_CLEAR  = 16'h0003;
   localparam logic [31:0] OVERRUN     = 32'h10;
+  localparam logic [31:0] UNDERRUN    = 32'h20;
   localparam logic [31:0] REFUSED     = 32'h80;
 
   // program opcodes
@@ -57,6 +59,8 @@ module carport_seq_tb;
   localparam int FIRE_OFFSET = 'h10;
   localparam int FIRE_COUNT  = 'h20;
   localparam int FIRE_HOLD   = 'h40;
+  localparam int FIRE_DATA_RESET = 'h80;
+  localparam int FRAME_EITHER    = 3;
 
   // reset domains and anchors
   localparam int DOMAIN_CORE    = 1;
@@ -64,6 +68,7 @@ module carport_seq_tb;
   localparam int DOMAIN_REG     = 4;
   localparam int ANCHOR_REQUEST = 1;
   localparam int ANCHOR_WORD    = 2;
+  localparam int ANCHOR_EDGE    = 3;
 
   // stream word control
   localparam int WORD_LAST        = 1;
@@ -141,6 +146,7 @@ module carport_seq_tb;
   int          pc              = 0;
   bit          loaded          = 1'b0;
   string       run_name        = "";
+  string       folder          = "tb/vectors";
   bit          verbose         = 1'b0;
   bit          tracing         = 1'b0;
   int          note            = 0;
@@ -228,9 +234,10 @@ module carport_seq_tb;
     run_name = name;
     if ($value$plusargs("seed=%d", seed))
       run_name = $sformatf("%s_%0d", name, seed);
-    $readmemh({"tb/vectors/", run_name, ".hex"}, program_words);
+    void'($value$plusargs("vectors=%s", folder));
+    $readmemh({folder, "/", run_name, ".hex"}, program_words);
     if (program_words[0] != MAGIC) begin
-      fail($sformatf("tb/vectors/%s.hex is missing or not a bench program", run_name));
+      fail($sformatf("%s/%s.hex is missing or not a bench program", folder, run_name));
       finish_run();
     end
     program_length = program_words[1];
@@ -281,16 +288,21 @@ module carport_seq_tb;
   logic [RAIL_BITS-1:0] last_rails       = '0;
   bit                   checking         = 1'b0;
   bit                   core_window      = 1'b0;
+  realtime              core_reset_at    = 0.0;
+  int                   core_reset_edges = 0;
 
   // fire cycle in flight
   int     event_next      = 0;
   int     event_end       = 0;
+  int     other_next      = 0;
+  int     other_end       = 0;
   longint case_base       = 0;
   longint case_end        = 0;
   int     case_visible    = -1;
   int     case_seen       = 0;
   bit     case_counted    = 1'b0;
   bit     either_open     = 1'b0;
+  bit     either_frame    = 1'b0;
   bit     either_accepted = 1'b0;
   bit     match_accepted  = 1'b1;
   bit     match_ignored   = 1'b1;
@@ -322,7 +334,9 @@ module carport_seq_tb;
       int level;
       level = pin_expect(pin);
       if (core_window) begin
-        if (pins[pin] && level == 0)
+        if (pins[pin] && core_reset_edges > CLOSE_EDGES)
+          fail($sformatf("%s is 1 after clk_core edge %0d of a core reset", pin_name(pin), core_reset_edges - 1));
+        else if (pins[pin] && level == 0)
           fail($sformatf("%s is 1 in a core reset", pin_name(pin)));
       end else begin
         if (level != 2 && pins[pin] != level[0])
@@ -346,8 +360,22 @@ module carport_seq_tb;
       end
   endfunction
 
-  // Outputs are sampled before the edge, so each value is the one of the cycle that ends
+  function automatic void report_closed_rails();
+    int shown;
+    shown = 0;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (rail_sel[3 * channel +: 3] != 0 && shown < 3) begin
+        fail($sformatf("channel %0d drives rail %0d after clk_core edge %0d of a core reset", channel,
+                       rail_sel[3 * channel +: 3], core_reset_edges - 1));
+        shown++;
+      end
+  endfunction
+
+  // Outputs are sampled before the edge, so each value is the one of the cycle that ends.
+  // An edge at the very instant the reset asserts is not counted.
   always @(posedge clk_core) begin
+    if (core_window && $realtime > core_reset_at)
+      core_reset_edges++;
     if (checking) begin
 
       // edges due in this cycle
@@ -362,9 +390,19 @@ module carport_seq_tb;
           case_seen++;
         event_next++;
       end
+      while (other_next < other_end &&
+             case_base + 3 + longint'(program_words[other_next][26:16]) <= core_cycle) begin
+        logic [31:0] item;
+        item = program_words[other_next];
+        expected_ignored[3 * int'(item[10:3]) +: 3] = item[2:0];
+        other_next++;
+      end
 
       // rails
-      if (core_window) begin
+      if (core_window && core_reset_edges > CLOSE_EDGES) begin
+        if (rail_sel != 0)
+          report_closed_rails();
+      end else if (core_window) begin
         for (int channel = 0; channel < CHANNELS; channel++)
           if (rail_sel[3 * channel +: 3] != expected[3 * channel +: 3] && rail_sel[3 * channel +: 3] != 0)
             fail($sformatf("channel %0d drives rail %0d in a core reset", channel, rail_sel[3 * channel +: 3]));
@@ -480,6 +518,14 @@ module carport_seq_tb;
       endcase
     end
   end
+
+  // A core reset drops the open transfer, and a held request is then performed again. An
+  // acknowledge that the closing port still gives is taken instead.
+  always @(negedge rst_core_n)
+    if (holding && request_state != REQUEST_IDLE) begin
+      held_reset = 1'b1;
+      request_state = REQUEST_ACK;
+    end
 
   // the port must use nothing outside a request
   always @(negedge reg_req) begin
@@ -614,6 +660,7 @@ module carport_seq_tb;
     core_window = 1'b0;
     expected = '0;
     event_next = event_end;
+    other_next = other_end;
     case_visible = -1;
     case_counted = 1'b0;
     either_open = 1'b0;
@@ -627,6 +674,16 @@ module carport_seq_tb;
   task automatic release_data(realtime at);
     #(at - $realtime);
     rst_data_n = 1'b1;
+  endtask
+
+  task automatic data_reset_at(realtime at, realtime length);
+    #(at - $realtime);
+    rst_data_n = 1'b0;
+    abandon_frame();
+    hold_frame = 1'b0;
+    #(length);
+    rst_data_n = 1'b1;
+    release_waiting_words();
   endtask
 
   task automatic release_register(realtime at);
@@ -645,7 +702,13 @@ module carport_seq_tb;
       @(posedge clk_core);
     end else if (anchor == ANCHOR_WORD)
       @(posedge clk_core);
-    else
+    else if (anchor == ANCHOR_EDGE) begin
+      wait (raised_ticket >= background_ticket);
+      @(posedge clk_reg);
+      if (verbose)
+        $display("%0.3f ns: request sampled, clk_reg edge %0.3f ns after clk_core", $realtime,
+                 $realtime - ($floor($realtime / core_period - 0.5) + 0.5) * core_period);
+    end else
       register_drain();
     #(cycles * core_period + fraction_ps / 1000.0);
 
@@ -654,6 +717,8 @@ module carport_seq_tb;
     if (domains & DOMAIN_CORE) begin
       rst_core_n = 1'b0;
       core_window = 1'b1;
+      core_reset_at = start;
+      core_reset_edges = 0;
       pin_may_fall = 1'b1;
       hold_frame = 1'b0;
     end
@@ -680,6 +745,7 @@ module carport_seq_tb;
 
   longint last_trigger = 0;
   longint either_from  = 0;
+  int     reset_offset = 0;
 
   function automatic void close_case();
     if (event_next != event_end)
@@ -708,6 +774,16 @@ module carport_seq_tb;
     end else
       fail("the rails do not tell whether the trigger was taken");
     either_open = 1'b0;
+    if (either_frame) begin
+      register_read(ADDR_STATUS, status);
+      if (verbose)
+        $display("%0.3f ns: rst_data_n %0.3f ns after E, frame %s, UNDERRUN %0d", $realtime, reset_offset / 1000.0,
+                 either_accepted ? "used" : "lost", (status & UNDERRUN) != 0);
+      if (((status & UNDERRUN) != 0) == either_accepted)
+        fail($sformatf("rst_data_n %0.3f ns after E: frame %s but UNDERRUN is %0d", reset_offset / 1000.0,
+                       either_accepted ? "used" : "lost", (status & UNDERRUN) != 0));
+      return;
+    end
     if (verbose)
       $display("%0.3f ns: trigger at E+%0d %s", $realtime, case_base - either_from,
                either_accepted ? "accepted" : "ignored");
@@ -725,6 +801,8 @@ module carport_seq_tb;
     logic [31:0] window [2];
     int visible;
     int count;
+    int first_event;
+    int reset_length;
     mode = flags & 3;
     offset = longint'(next_word());
     length = next_word();
@@ -732,6 +810,12 @@ module carport_seq_tb;
     window[1] = next_word();
     visible = next_word();
     count = next_word();
+    if (flags & FIRE_DATA_RESET) begin
+      reset_offset = int'(next_word());
+      reset_length = int'(next_word());
+    end
+    first_event = pc;
+    pc += count;
 
     // the trigger is raised at a falling edge and sampled at the next rising edge
     register_drain();
@@ -739,6 +823,16 @@ module carport_seq_tb;
       target = last_trigger + offset;
       if (core_cycle > target - 1)
         fail($sformatf("the trigger at E+%0d is already past", offset));
+      wait_core_cycle(target - 1);
+    end else if (flags & FIRE_DATA_RESET) begin
+
+      // Rising edge N of clk_core is at N - 0.5 periods. The reset may lead E by up to
+      // four cycles, so E is placed six cycles ahead and the reset scheduled from it.
+      @(negedge clk_core);
+      target = core_cycle + 6;
+      fork
+        data_reset_at((target - 0.5) * core_period + reset_offset / 1000.0, reset_length / 1000.0);
+      join_none
       wait_core_cycle(target - 1);
     end else begin
       @(negedge clk_core);
@@ -752,8 +846,9 @@ module carport_seq_tb;
     if (mode != IGNORE) begin
       hold_frame = 1'b0;
       close_case();
-      if (mode == EITHER) begin
+      if (mode == EITHER || mode == FRAME_EITHER) begin
         either_from = last_trigger;
+        either_frame = mode == FRAME_EITHER;
         expected_ignored = expected;
         match_accepted = 1'b1;
         match_ignored = 1'b1;
@@ -761,8 +856,16 @@ module carport_seq_tb;
       end
       case_base = target;
       case_end = target + length + 16;
-      event_next = pc;
-      event_end = pc + count;
+      event_next = first_event;
+      event_end = first_event + count;
+      other_next = pc;
+      other_end = pc;
+      if (mode == FRAME_EITHER) begin
+        count = next_word();
+        other_next = pc;
+        other_end = pc + count;
+        pc += count;
+      end
       case_visible = visible == 32'hFFFF_FFFF ? -1 : visible;
       case_seen = 0;
       case_counted = (flags & FIRE_COUNT) != 0;
@@ -776,7 +879,6 @@ module carport_seq_tb;
           pin_high[pin] = window[pin][31:16] == 16'hFFFF ? NEVER : target + window[pin][31:16];
         end
     end
-    pc += count;
 
     @(negedge clk_core);
     if (!(flags & FIRE_HOLD))
@@ -884,14 +986,19 @@ module carport_seq_tb;
         end
         OP_START_HELD: begin
           addr = next_word();
-          background_ticket = register_post(1'b0, addr[15:0], '0, 1'b1);
+          first = argument[0] ? next_word() : '0;
+          background_ticket = register_post(argument[0], addr[15:0], first, 1'b1);
         end
         OP_REGISTER_WAIT:
           wait (finished == issued);
         OP_LAST_READ: begin
           first = next_word();
-          if (answer != first)
-            fail($sformatf("read returned %08x, expected %08x", answer, first));
+          second = argument[0] ? next_word() : first;
+          if (verbose)
+            $display("%0.3f ns: last access returned %08x", $realtime, answer);
+          if (answer != first && answer != second)
+            fail(argument[0] ? $sformatf("read returned %08x, expected %08x or %08x", answer, first, second)
+                             : $sformatf("read returned %08x, expected %08x", answer, first));
         end
         OP_CHECK_WRITE: begin
           addr = next_word();

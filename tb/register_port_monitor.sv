@@ -38,8 +38,9 @@ module register_port_monitor (
     $display("ERROR %0.3f ns: register port: %s", $realtime, text);
   endfunction
 
-  // an acknowledge that a reset clears within its cycle is never sampled
-  always @(negedge rst_reg_n or negedge rst_core_n)
+  // An acknowledge that rst_reg_n clears within its cycle is never sampled. A core reset
+  // closes the port at a clk_reg edge and excuses no change of reg_rdata.
+  always @(negedge rst_reg_n)
     reset_event = 1'b1;
 
   // Inputs and outputs are sampled before the edge, so each value is the one the block saw
