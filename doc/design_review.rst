@@ -470,3 +470,105 @@ clock pin read 142.5 ps at tt (C16: 150.51 ps). C27: the skew was 0.437
 ns at ss and 0.177 ns at ff. C28: setup at ss was +0.103 ns and the
 stage-slack check passed. C29: the load check passed at every corner.
 C25 waits for the ECO level's route.
+
+5. Reset mend
+=============
+
+The reset change of plan section 2.2 (rail and fault-pin registers cleared
+from the pin, the register port closed before its bridge half is cleared,
+the grey clear ahead of the swap) and the 12.5 ns bound of section 6.2 were
+reviewed from the requirements, the plan and the interface specification
+alone. The cases worked were a core reset in each phase of a fire cycle
+with an SRAM access in flight, the core and register resets together, the
+port's opening after a core reset, ``rst_data_n`` at each offset from a
+trigger, and the minimum reset lengths with clocks 5% slow. The review read
+the first form of the change (commit 3d4c7f9). Findings C32 to C41 are
+given below with the fix that followed and the test or run that covers
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C32
+     - A completion loaded at the edge at which the closing is first seen
+       gives ``reg_ack`` for one clk_reg cycle, which then falls with
+       ``reg_req`` still 1, and the interface did not say so.
+     - high
+     - The interface (section 3.3) states that a port closed by
+       ``rst_core_n`` lowers ``reg_ack`` while ``reg_req`` is 1. Plan
+       section 2.2 gives the closing edge.
+     - bench run reset_transfer (both outcomes seen)
+   * - C33
+     - The fire control cleared at the pin, while the banks' copies of its
+       state are cleared only by the internal reset: the copies sample an
+       asynchronous change, and the idle copy selects the SRAM's port-0
+       access, so a register write in flight could reach the macro with
+       unstable controls.
+     - high
+     - Only the rail and fault-pin registers, which drive only output
+       ports, clear at the pin. The fire control is back on the internal
+       core reset (commit 8ff63c1).
+     - bench runs reset_rails and resets; crossings in the sign-off
+   * - C34
+     - The acknowledge from clk_reg taken one edge after the hold
+       lengthened the core reset's handshake, and the plan's "at least
+       twice the need" no longer held for 400 ns.
+     - medium
+     - The acknowledge is the synchronized hold again, since the closed
+       port freezes the bridge half. Plan section 2.3 gives each reset's
+       edge count and need at 5% slower clocks (at least 1.8 times).
+     - bench run reset_min at the minimum lengths
+   * - C35
+     - ``rst_data_n`` near E after part of a frame gives the swap's own
+       outcome (UNDERRUN with the received words used), which neither
+       listed outcome covered.
+     - medium
+     - The interface's row (section 5) names the swap's outcome without
+       the reset as one of the two.
+     - bench run reset_swap
+   * - C36
+     - The 12.5 ns bound equals the shortest time between read-pointer
+       changes, so a clock skew between two pointer flops eats into it.
+     - medium
+     - None. The bound is the one that the pointer's rule asks for, and
+       the routed paths are far shorter than the bound.
+     - crossing paths in the sign-off's timing (func, ss)
+   * - C37
+     - The 8-cycle transfer bound counted from the first sample of
+       ``reg_req`` fails for a request raised while the port is closed.
+     - low
+     - The bound counts from the later of that sample and the port's
+       opening (interface section 3.3).
+     - bench runs resets and reset_transfer (register port monitor)
+   * - C38
+     - With the clear a delayed copy of the hold, the port opened an edge
+       before the clear ended, and a request seen there was launched an
+       edge later.
+     - low
+     - The port stays closed while the clear is on (commit 8ff63c1).
+     - bench runs resets and reset_min
+   * - C39
+     - No ordering row for ``rst_core_n`` during an SRAM write.
+     - low
+     - Row added to the interface's section 5.
+     - bench run reset_transfer (held SRAM write)
+   * - C40
+     - A grey word in the broadcast pipeline at the clear's first cycle
+       takes priority over it in the channel.
+     - low
+     - None. The clear stays on for the whole data hold, so the back level
+       is cleared at the next edge.
+     - bench run reset_swap
+   * - C41
+     - "Core hold" was not defined, nor whether a domain acknowledges
+       while its own reset is held.
+     - low
+     - Plan section 2.2 defines the holds and states that the acknowledge
+       is returned in either case.
+     - bench run reset_min (resets together)

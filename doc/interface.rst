@@ -114,11 +114,13 @@ A transfer follows the sequence below.
    at the first clk_reg edge that samples ``reg_req`` at 0.
 4. The requester may raise ``reg_req`` again once ``reg_ack`` is 0.
 
-A transfer takes at most 8 clk_reg cycles from the clk_reg edge that first
-samples ``reg_req`` at 1, or from the port's opening after a reset, to the
-edge that raises ``reg_ack``.
-A request that is high when the port opens after a reset is performed then,
-even if it had been acknowledged before the reset.
+A transfer takes at most 8 clk_reg cycles from the later of the clk_reg edge
+that first samples ``reg_req`` at 1 and the port's opening after a reset, to
+the edge that raises ``reg_ack``. A request that is high when the port opens
+after a reset is performed then, even if it had been acknowledged before the
+reset. A port closed by ``rst_core_n`` lowers ``reg_ack`` even while
+``reg_req`` is 1, so an acknowledge given at the edge before the closing
+lasts one clk_reg cycle.
 
 After ``rst_reg_n`` is released, edge R1 is the first rising edge of clk_reg
 that samples it high. The port opens at edge R4, so a request that is high at
@@ -223,10 +225,16 @@ together                                    applied alone. In mid-frame,
                                             the next word after both is
                                             word 0 and nothing is
                                             discarded
-rst_data_n asserted close to E              order is free: UNDERRUN with
-                                            every channel at level 0, or
-                                            the frame used without
-                                            UNDERRUN
+rst_data_n asserted close to E              order is free: the swap's
+                                            outcome without the reset
+                                            (Carport-SEQ specification,
+                                            section 6.4), or UNDERRUN with
+                                            every channel at level 0
+rst_core_n during an SRAM write             the word is written in full or
+                                            not at all, and the write is
+                                            performed again after the
+                                            reset if ``reg_req`` is still
+                                            high
 ==========================================  ===============================
 
 6. Timing at the ports

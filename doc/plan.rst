@@ -83,19 +83,30 @@ applied in two steps:
    domains stay closed and clear until they have seen the internal reset of
    the originating domain released.
 
-The rails, the fire control and the fault pins feed no crossing, so they do
-not wait for the acknowledges. They are held at their reset values from the
-moment ``rst_core_n`` asserts until the internal core reset is released.
+The core hold is a clk_core register that rises at the edge after the
+synchronized ``rst_core_n`` is first low, and falls one cycle after the
+internal core reset is released. The data and register holds do the same in
+their own domains. A domain returns its acknowledge whether or not its own
+reset is asserted.
+
+The rail and fault-pin registers drive only output ports, so they do not
+wait for the acknowledges. They are cleared from the moment ``rst_core_n``
+asserts until the internal core reset is released. The fire control and every
+register that other logic reads stay on the internal core reset, because an
+asynchronous clear would reach their readers at any phase of clk_core.
 
 A domain that closes its port and clears its crossing half does so in that
-order. The register port closes at the clk_reg edge at which either the
-synchronized ``rst_core_n`` or the synchronized core hold is first seen, and
-the clk_reg half of the bridge is cleared one clk_reg edge later. A
-completion that arrives at the closing edge is therefore acknowledged for one
-clk_reg cycle before ``reg_ack`` falls. The grey back buffers are cleared one
-register ahead of the swap, so a swap sampled in the same cycle as the
-clearing of the frame state finds both the frame state and the back levels
-cleared.
+order. The register port is closed from the clk_reg edge after the one at
+which either the synchronized ``rst_core_n`` or the synchronized core hold
+is first seen, and the clk_reg half of the bridge is cleared one clk_reg edge
+after the hold is seen. The port stays closed while that clear is on, so it
+opens at the edge after the clear ends. A completion loaded at the edge at
+which the reset is first seen is acknowledged for that one clk_reg cycle,
+and ``reg_ack`` falls at the next edge as the port closes.
+
+The grey back buffers are cleared one register ahead of the swap, so a swap
+sampled in the same cycle as the clearing of the frame state finds both the
+frame state and the back levels cleared.
 
 The domains and crossings touched by each reset are listed in the following
 table.
@@ -131,17 +142,23 @@ What each reset does, as seen from outside, is given in the following list.
 2.3 Minimum reset length
 ------------------------
 
-The two-step sequence takes at most three edges of each clock involved in each
-direction, so the minimum lengths below give at least twice the need. They
-hold for a reset alone and for any combination applied together.
+The two-step sequence needs at most the edges given in the following table
+before the internal reset asserts. With every clock 5% slower than its
+period (section 2.1) that is 218 ns for ``rst_core_n``, 107 ns for
+``rst_data_n`` and 207 ns for ``rst_reg_n``, so each minimum length is at
+least 1.8 times its need. The lengths hold for a reset alone and for any
+combination applied together.
 
 ==========  ===============  ===========================================
 Reset       Minimum length   Reason
 ==========  ===============  ===========================================
-rst_core_n  400 ns           to clk_reg and back (6 clk_reg edges),
-                             then the reset synchronizer
-rst_data_n  200 ns           to clk_core and back (6 clk_data edges)
-rst_reg_n   400 ns           to clk_core and back (6 clk_reg edges)
+rst_core_n  400 ns           3 clk_core edges to the hold, 3 clk_reg
+                             edges to the acknowledge, 4 clk_core edges
+                             to the internal reset
+rst_data_n  200 ns           3 clk_core edges to the acknowledge, 4
+                             clk_data edges to the internal reset
+rst_reg_n   400 ns           3 clk_core edges to the acknowledge, 4
+                             clk_reg edges to the internal reset
 ==========  ===============  ===========================================
 
 A port opens again no later than 10 cycles of its own clock after every reset
@@ -1177,6 +1194,14 @@ reset_min           resets at minimum length, alone and together, in each
                     cycle of a transfer
 sweep               every channel the last one running, every channel's
                     beyond-length remainder inside the fire cycle
+reset_rails         rst_core_n at ticks 300 to 1,100 of a cycle at
+                    L = 1,200 with both fault pins set, rails and pins at 0
+                    from the third clk_core edge
+reset_transfer      rst_core_n 1.0 to 1.25 and 1.9 to 2.2 clk_reg cycles
+                    after a held read or write is first sampled
+reset_swap          rst_data_n from 4 cycles before to 1 cycle after the
+                    trigger edge with a frame waiting, frame used or
+                    UNDERRUN but never both
 ==================  =========================================================
 
 The mutant check of the sign-off (``make mutants`` on this bench) catches 28
@@ -1243,4 +1268,15 @@ its commit. Release 1.1 changes one unit for the power report of release
 4.2. Release 1.1 is therefore a new frozen design. It is rebuilt and signed
 off from a clean checkout, and the kit-update ECO is made again on its
 database by the same scripts.
+
+Commits 3d4c7f9 and 8ff63c1 mend three faults where a reset meets traffic,
+each shown by a testbench run that fails on the RTL before them (section 12,
+runs reset_rails, reset_transfer and reset_swap). They change
+seq_reset_control (the core_stop_n reset of section 2.2, and the clk_reg
+clear one edge after the port closes), seq_channel, seq_fire_control,
+seq_bank and carport_seq (the rail and fault-pin registers on core_stop_n),
+seq_print_rx (the grey clear one register ahead of the swap), and the
+clk_core to clk_data bound of the SDC. The frozen design is rebuilt from a
+clean checkout of 8ff63c1, and the kit-update ECO is made again on the new
+database.
 
