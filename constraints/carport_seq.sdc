@@ -181,6 +181,12 @@ if {$mode eq "flow"} {
     set_multicycle_path 4 -setup -from [get_ports scan_en]
     # Hold stays at the launch edge, counted in periods of the capturing clock
     set_multicycle_path 3 -hold -end -from [get_ports scan_en]
+
+    # Between clocks the crossing bounds below take the place of the
+    # multicycle. One clk_core period is too short for the enable's buffer
+    # tree to the clk_data registers, so the enable gets one clk_data period
+    # there, as any other path into that clock.
+    set_max_delay $data_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_data]
 }
 
 #------------------------------------------------------------------------------
