@@ -360,16 +360,35 @@ module carport_seq_tb;
       end
   endfunction
 
-  function automatic void report_closed_rails();
+  function automatic void report_closed_rails(string moment);
     int shown;
     shown = 0;
     for (int channel = 0; channel < CHANNELS; channel++)
-      if (rail_sel[3 * channel +: 3] != 0 && shown < 3) begin
-        fail($sformatf("channel %0d drives rail %0d after clk_core edge %0d of a core reset", channel,
-                       rail_sel[3 * channel +: 3], core_reset_edges - 1));
+      if (rail_sel[3 * channel +: 3] !== 0 && shown < 3) begin
+        fail($sformatf("channel %0d drives rail %0d %s", channel, rail_sel[3 * channel +: 3], moment));
         shown++;
       end
   endfunction
+
+  // The rails and fault pins must clear on the fall of rst_core_n, not at a clk_core edge. They
+  // are sampled 1 ns after the fall, or halfway to the next rising edge when that is nearer.
+  always @(negedge rst_core_n) begin : closed_at_assertion
+    realtime gap;
+    realtime delay;
+    string   moment;
+    gap = ($floor($realtime / core_period - 0.5) + 1.5) * core_period - $realtime;
+    delay = gap > 1.0 ? 1.0 : gap / 2.0;
+    if (verbose)
+      $display("%0.3f ns: rst_core_n fell %0.3f ns before a clk_core edge", $realtime, gap);
+    #(delay);
+    moment = $sformatf("%0.3f ns after rst_core_n fell", delay);
+    if (rail_sel !== '0)
+      report_closed_rails(moment);
+    if (fault_parity !== 1'b0)
+      fail($sformatf("%s has not cleared %s", pin_name(0), moment));
+    if (fault_dwell !== 1'b0)
+      fail($sformatf("%s has not cleared %s", pin_name(1), moment));
+  end
 
   // Outputs are sampled before the edge, so each value is the one of the cycle that ends.
   // An edge at the very instant the reset asserts is not counted.
@@ -401,7 +420,7 @@ module carport_seq_tb;
       // rails
       if (core_window && core_reset_edges > CLOSE_EDGES) begin
         if (rail_sel != 0)
-          report_closed_rails();
+          report_closed_rails($sformatf("after clk_core edge %0d of a core reset", core_reset_edges - 1));
       end else if (core_window) begin
         for (int channel = 0; channel < CHANNELS; channel++)
           if (rail_sel[3 * channel +: 3] != expected[3 * channel +: 3] && rail_sel[3 * channel +: 3] != 0)
