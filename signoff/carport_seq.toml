@@ -116,3 +116,15 @@ scheme = "qualified"
 from   = ["u_reg_port.read_hold"]
 to     = ["u_reg_port.reg_rdata"]
 reason = "read data held from the completion toggle until the next request, loaded when the synchronized completion toggle changes"
+
+#------------------------------------------------------------------------------
+# Mutants
+#------------------------------------------------------------------------------
+
+# The mutant runs OR a select into each flop's reset. Verilator sees that
+# derived reset fall only at the design's next evaluation, so u_core_stop's
+# second stage cleared late and the bench's check of rail_sel 1 ns after
+# rst_core_n failed with no mutant on (run frames, 382,562.5 ns).
+[[mutants.keep]]
+module = "seq_reset_control"
+reason = "in the netlist form of the mutant runs the reset synchronizers clear only at the design's next evaluation in Verilator, not when rst_core_n falls, so the bench's rail and fault-pin check 1 ns after the fall fails with no mutant on; kept as RTL, they clear with the pin"
