@@ -1198,7 +1198,10 @@ reset_rails         rst_core_n at ticks 300 to 1,100 of a cycle at
                     L = 1,200 with both fault pins set, rails and pins at 0
                     from the third clk_core edge
 reset_transfer      rst_core_n 1.0 to 1.25 and 1.9 to 2.2 clk_reg cycles
-                    after a held read or write is first sampled
+                    after a held read or write is first sampled; then
+                    rst_reg_n at its minimum length, released at every
+                    1 ns phase of clk_reg at 40 ns and 42 ns periods with
+                    a read or a write held high (edges R4 and R8)
 reset_swap          rst_data_n from 4 cycles before to 1 cycle after the
                     trigger edge with a frame waiting, frame used or
                     UNDERRUN but never both

@@ -42,6 +42,7 @@ OP_LAST_READ     = 0x13
 OP_PINS          = 0x14
 OP_NOTE          = 0x16
 OP_START_HELD    = 0x17
+OP_REG_PERIOD    = 0x18
 
 # fire modes and flags
 ACCEPT, EITHER, IGNORE = 0, 1, 2
@@ -55,6 +56,9 @@ FRAME_EITHER    = 3
 CORE, DATA, REG = 1, 2, 4
 ANCHOR_NOW, ANCHOR_REQUEST, ANCHOR_WORD, ANCHOR_EDGE = 0, 1, 2, 3
 MIN_PS = {CORE: 400_000, DATA: 200_000, REG: 400_000}
+
+# clk_reg period at the start of a run
+REG_PERIOD_PS = 40_000
 
 # stream word control
 WORD_LAST        = 1
@@ -251,6 +255,9 @@ class Program:
 
     def register_wait(self):
         self.emit(self.op(OP_REGISTER_WAIT))
+
+    def reg_period(self, period_ps):
+        self.emit(self.op(OP_REG_PERIOD, period_ps))
 
     def last_read(self, value):
         self.emit(self.op(OP_LAST_READ), value)
@@ -1285,6 +1292,37 @@ def run_reset_transfer():
         program.register_wait()
         program.last_read(0)
         program.read(target)
+    program.read(ADDR_LENGTH)
+    program.check_status()
+
+    # Each register reset asserts after the clk_reg edge that first samples the held request and
+    # lasts its minimum, so the offset places the release in the clk_reg cycle, half a nanosecond
+    # off the 1 ns grid to stay clear of both edges. LENGTH is written because a control register
+    # has the shortest round trip through clk_core. The 42 ns clk_reg, 5% slow, meets clk_core at
+    # 25 phases rather than 5 and gets a second pass with the leads shifted.
+    lengths = {REG: MIN_PS[REG]}
+    for period, passes in ((REG_PERIOD_PS, 1), (42_000, 2)):
+        program.reg_period(period)
+        program.note(f"register reset released across a {period / 1000:g} ns clk_reg cycle")
+        for turn in range(passes):
+            for step, phase in enumerate(range(500, period, 1000)):
+                offset = (phase - MIN_PS[REG]) % period
+                lead = (step + turn) % 3
+                program.wait_core(1 + lead)
+                program.start_held(ADDR_ID)
+                program.reset(REG, ANCHOR_EDGE, 0, offset, lengths=lengths)
+                program.register_wait()
+                program.last_read(model.ID_VALUE)
+
+                program.wait_core(3 - lead)
+                program.start_held_write(ADDR_LENGTH, 64 * turn + step)
+                program.reset(REG, ANCHOR_EDGE, 0, offset, lengths=lengths)
+                program.register_wait()
+                program.last_read(0)
+                program.read(ADDR_LENGTH)
+
+    # clk_reg back to nominal
+    program.reg_period(REG_PERIOD_PS)
     program.read(ADDR_LENGTH)
     program.check_status()
     return program

@@ -51,6 +51,7 @@ module carport_seq_tb;
   localparam logic [7:0] OP_PINS          = 8'h14;
   localparam logic [7:0] OP_NOTE          = 8'h16;
   localparam logic [7:0] OP_START_HELD    = 8'h17;
+  localparam logic [7:0] OP_REG_PERIOD    = 8'h18;
 
   // fire modes and flags
   localparam int ACCEPT      = 0;
@@ -82,6 +83,7 @@ module carport_seq_tb;
   realtime core_period = 12.5;
   realtime data_phase  = 0.0;
   realtime reg_phase   = 0.0;
+  realtime reg_period  = REG_PERIOD;
 
   logic clk_core   = 1'b0;
   logic clk_data   = 1'b0;
@@ -254,7 +256,7 @@ module carport_seq_tb;
       end
       begin
         #(reg_phase);
-        forever #(REG_PERIOD / 2.0) clk_reg = ~clk_reg;
+        forever #(reg_period / 2.0) clk_reg = ~clk_reg;
       end
     join_none
   end
@@ -1069,6 +1071,8 @@ module carport_seq_tb;
         end
         OP_WAIT_TRIGGER:
           wait_core_cycle(last_trigger + argument);
+        OP_REG_PERIOD:
+          reg_period = argument / 1000.0;
         OP_RESET: begin
           for (int index = 0; index < 5; index++)
             arguments[index] = int'(next_word());
