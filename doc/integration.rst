@@ -249,7 +249,10 @@ rst_reg_n   north  x 169.97          400 ns
 ==========  =====  ================  ===============
 
 A port opens again no later than 10 cycles of its own clock after every reset
-behind it has been released.
+behind it has been released. ``rail_sel``, ``fault_parity`` and
+``fault_dwell`` go to 0 as ``rst_core_n`` asserts, through the reset's
+asynchronous clear, so the switch array sees rail 0 on every channel for the
+whole core reset.
 
 6. Test mode and scan chains
 ============================

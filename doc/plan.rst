@@ -1207,13 +1207,25 @@ reset_swap          rst_data_n from 4 cycles before to 1 cycle after the
                     UNDERRUN but never both
 ==================  =========================================================
 
-The mutant check of the sign-off (``make mutants`` on this bench) catches 28
-of 30 mutants and 20 of 20 in control logic. A first stage of the
-register-reset synchronizer stuck at 1 opens the register port at edge R3
-instead of R4, so ``reg_ack`` can rise at R7. The register port monitor
-fails when ``reg_ack`` rises before edge R8 after ``rst_reg_n`` (Carport-SEQ
-interface specification, section 3.3), which catches it. The two survivors
-are equivalent under this specification, for the following reasons.
+The mutant check of the sign-off (``make mutants`` on this bench, commit
+a5777ae) catches 29 of 30 mutants and 20 of 20 in control logic. A first
+stage of the register-reset synchronizer stuck at 1 opens the register port
+at edge R3 instead of R4, so ``reg_ack`` can rise at R7. The register port
+monitor fails when ``reg_ack`` rises before edge R8 after ``rst_reg_n``
+(Carport-SEQ interface specification, section 3.3), which catches it. The
+same rule catches clk_reg inverted in the reset control, but only with
+clk_reg 5% slow, which the run reset_transfer applies.
+
+The mutant runs keep seq_reset_control as RTL. In their netlist form a
+select is ORed into each register's reset, and Verilator sees that derived
+reset fall only at the design's next evaluation, so with no mutant on the
+rails cleared late and the bench's check of ``rail_sel`` 1 ns after
+``rst_core_n`` falls failed. That check was added because a second stage of
+the core-stop synchronizer without its reset survived an earlier draw. On a
+copy of the RTL with that change, the runs reset_rails, frames and resets
+fail. The mutant inverting clk_reg in the reset control was drawn with the
+module kept, at its pin. The one survivor is equivalent under this
+specification, for the following reason.
 
 - A lost reset of the fire control's drain flag. The flag is still clocked,
   and inside the core reset its next state sees the fire control and every
@@ -1222,11 +1234,6 @@ are equivalent under this specification, for the following reasons.
   and STATE is seen only through the register port, which is closed then. The
   resets run puts the internal reset in the drain six times, then triggers
   and reads STATE in the next run, and the mutant passes.
-- A lost reset of one channel's done flag. The flag then keeps its value
-  through the reset, but only the all-done term of the fire control reads
-  it, which needs every channel done and ends a run only from tick 40. The
-  start pulse of the next trigger clears the flag at edge E+2, long before
-  tick 40, and nothing else reads it, so no port and no register differs.
 
 The project's own checks cover what the sign-off does not measure. They run
 in ``make signoff`` after the sign-off run, on the final database and its
