@@ -572,3 +572,9 @@ each.
      - Plan section 2.2 defines the holds and states that the acknowledge
        is returned in either case.
      - bench run reset_min (resets together)
+
+Run C18 gave the following for these findings. C33: the bench, the gate
+simulations of the synthesized and final netlists and the crossings check
+passed with the fire control on the internal reset. C36: the read pointer's
+paths into clk_data are 0.985 to 1.242 ns at ss, against the 12.5 ns bound.
+C34 and C38: the runs reset_min and resets passed at the minimum lengths.

@@ -29,15 +29,17 @@ empty build, built both databases byte for byte as C14 and R2 did, with
 the same sign-off figures, and whose ``make views`` wrote the same views
 apart from dates and build paths in file headers.
 
-Release 1.1, which adds clock gates to the channels and rebuilds the
-clk_core tree for power, is signed off at its frozen level only (run C17,
-commit 01a0cd0), and every figure and view in these notes is that of
-release 1.0. The frozen level of 1.1 keeps the outline, pins, macros,
-keep-out and power grid, and differs for the chip in two ways: the mean
-clk_core arrival at the registers is 5.605 ns at ss_100C_1v60 and 2.060
-ns at ff_n40C_1v95 (release 1.0: 5.134 and 1.904 ns), and the block's
-power on the workload is 111.7 mW at tt_025C_1v80 (release 1.0: 132.7
-mW). Its views have not been written.
+Release 1.1 adds clock gates to the channels and rebuilds the clk_core tree
+for power, and the current design also mends three reset faults (Carport-SEQ
+specification, sections 2.2 and 13). Its frozen level is signed off (run
+C18), its ECO level is not built yet, and every view and figure in these
+notes is that of release 1.0 unless it names C18. The frozen level of C18
+keeps the outline, pins, macros, keep-out and power grid, and differs for
+the chip in three ways. The mean clk_core arrival at the registers is 5.140
+ns at ss_100C_1v60 and 1.896 ns at ff_n40C_1v95 (release 1.0: 5.134 and
+1.904 ns). The block's power on the workload is 111.0 mW at tt_025C_1v80
+(release 1.0: 132.7 mW). ``rail_sel`` and the fault pins go to 0 as
+``rst_core_n`` asserts (section 5.2). Its views have not been written.
 
 1.1 Hand-off files
 ------------------

@@ -453,6 +453,34 @@ macros as openroad reports it (design area and utilization over the core).
      - n/a
      - n/a
      - n/a
+   * - C18a first build of the reset mend
+     - 3d4c7f9
+     - stopped at 4_2_clock_repair after review finding C33
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - C18b second build of the reset mend
+     - 8ff63c1
+     - 5_1_global_route, stopped on ANT-0008 after repairing scan_en paths
+     - -0.382 at the stage's end (flow mode, scan_en into clk_data)
+     - n/a
+     - +0.040
+     - 0
+     - n/a
+     - n/a
+   * - C18 frozen level after the reset mend
+     - 5eeba80 (sign-off of 0f13cae)
+     - final database; SIGNOFF PASS, 29 checks; every own check passed;
+       skew 0.439 ns at ss; logic power 27.51 mW
+     - +0.200 at ss (sign-off)
+     - 0
+     - +0.039 at ff (sign-off)
+     - 0
+     - 0 (kit deck), router 0
+     - 6,699,117 um2 die, 46.9%
 
 2. Records
 ==========
@@ -488,9 +516,9 @@ Each decisive run has a short record beside this table:
 - T10 to T17: t10_clock_power.rst
 - C15, T18 and T19: c15_frozen_1_1.rst
 - T20, C16, T21, C17, E9 and E10: c16_trim_1_1.rst
+- C18a, C18b and C18: c18_reset_rebuild.rst
 
 The main figures of the latest recorded runs, against which the sign-off's
 record check compares later runs, are in signoff.csv: the frozen level's
-from C17 (release 1.1) and the ECO level's from R2, which R3 repeated
-(release 1.0). The sign-off command writes that file in a run with
+from C18 and the ECO level's from R2, which R3 repeated (release 1.0). The sign-off command writes that file in a run with
 ``--record``.

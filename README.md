@@ -8,124 +8,91 @@ and its waveforms from a register port. It is one flat block, `carport_seq`,
 on sky130 (sky130_fd_sc_hd) at 80 MHz, with 256 channels in 8 banks and eight
 sky130_sram_2kbyte_1rw1r_32x512_8 macros.
 
-![Routed layout](runs/layout_routed.png)
+![Routed layout](runs/layout_routed_c18.png)
 
-The picture shows the routed block of the frozen level (run C14, met2 to
-met4): the channel band along the south edge, the two SRAM rows with the
-access channel between them and the column gaps that carry the north-south
-wires, the control band, and the fuse keep-out in the north-east corner.
-The same view of release 1.1's frozen level (run C17) is
-runs/layout_routed_1_1.png.
+The picture shows the routed frozen level of run C18 (met2 to met4): the
+channel band along the south edge, the two SRAM rows with the access
+channel between them and the column gaps that carry the north-south wires,
+the control band, and the fuse keep-out in the north-east corner.
 
 ## Status
 
-Release 1.0 (commit 89f96bd, run R3) is signed off at both levels. Release
-1.1, which cuts the clock network's power, is signed off at the frozen
-level (run C17) and **not yet at the ECO level**.
+The design is release 1.1 (channel clock gates and a clk_core tree with a
+tap per gate group, plan sections 4.2 and 11.1) with three reset faults
+mended (plan sections 2.2 and 13). Its frozen level is signed off (run C18).
+Its ECO level has **not been rebuilt** on that database yet, so this
+design is not signed off at both levels. The last design signed off at
+both levels is release 1.0 (commit 89f96bd, run R3).
 
-- Release 1.1 puts the channels' state and grey registers behind two new
-  clock gates each (plan section 4.2) and builds the clk_core tree with a
-  tap for the gates and a tap for the ungated registers in each slice
-  (plan section 11.1). The choices were ranked on the clock-tree stage
-  (runs T10 to T17, runs/t10_clock_power.rst).
-- The taps are balanced on placement parasitics, and on the route the
-  control band's arrived 0.40 to 0.51 ns early (run C15, skew 0.787 ns).
-  The route session now trims them with clkbuf_2 chains on its own
-  extraction, splits clock leaves and buffers SRAM outputs that come close
-  to their limits, and routes the changes again (plan sections 9.7 and
-  11.1, runs C16 and C17, runs/c16_trim_1_1.rst).
-- Frozen level, run C17 (commit 01a0cd0): SIGNOFF PASS, 29 checks, and
-  every own check passed. Logic power 28.19 mW against the goal of 36.0
-  mW (release 1.0: 49.17 mW), setup +0.103 ns at ss, hold +0.028 ns at
-  ff, clk_core register skew 0.437 ns at ss (limit 0.625 ns), port skew
-  0.276 ns, clock-pin slew 142.5 ps at tt, DRC 0, LVS clean.
-- ECO level: not signed off for 1.1. The ECO of C16's database (run E9)
-  stopped in its second repair round on a fault of the route repair,
-  which commit 1f815b8 corrects; the ECO of C17's database (E10) was
-  stopped before its route ended. Open in signoff/pending: the ECO
-  level's power goal (release 1.0's ECO level: 50.02 mW).
-- Not yet run for 1.1: the ECO level's route and sign-off, one clean
-  `make signoff` of both levels, `make views` and `signoff run
-  --release`.
+- Reset mend (commits 3d4c7f9 and 8ff63c1). The rail and fault-pin
+  registers clear as `rst_core_n` asserts, the register port closes before
+  its bridge half is cleared, and the grey back buffers clear one register
+  ahead of the swap. The bound of every clk_core and clk_data path is 12.5
+  ns. The testbench runs reset_rails, reset_transfer and reset_swap fail on
+  the RTL before the mend and pass after it (runs/c18_reset_rebuild.rst).
+- Frozen level, run C18 (`make route` of a clean checkout of commit
+  5eeba80, signed off from a clean checkout of commit 0f13cae on that
+  build, whose flow inputs are the same): SIGNOFF PASS, 29 checks, and
+  every own check passed. Logic power 27.51 mW against the goal of 36.0
+  mW, setup +0.200 ns at ss, hold +0.039 ns at ff, clk_core register
+  skew 0.439 ns at ss (limit 0.625 ns), port skew 0.265 ns, clock-pin slew
+  123.2 ps at tt, DRC 0, LVS clean.
+- ECO level: open in signoff/pending (row eco-level). Its route took 2 h
+  43 min for release 1.0 and did not fit in the same session as C18.
+  Hand-off views (`make views`) and `signoff run --release` wait for it.
+- Mutants: 29 of 30 caught, 20 of 20 in control logic. The mutant runs keep
+  seq_reset_control as RTL, because in their netlist form Verilator clears
+  its reset synchronizers one evaluation late and the bench's check of
+  `rail_sel` 1 ns after `rst_core_n` then fails with no mutant on (plan
+  section 12).
 
 The logic power (total less the SRAMs' Liberty power and 6 mW estimate
 each) is broken down in the following table, from the sign-off's power
 check at tt_025C_1v80 on the workload. Release 1.0's ECO level gave 133.51
-mW in all (50.02 mW of logic) in run R3; its split and 1.1's ECO level
-are not available.
+mW in all (50.02 mW of logic) in run R3.
 
-| Figure (mW) | 1.0 frozen (R3) | 1.1 frozen (C17) |
-|---|---|---|
-| Total | 132.66 | 111.68 |
-| SRAM macros (Liberty and estimate) | 83.49 | 83.49 |
-| Logic (goal 36.0) | 49.17 | 28.19 |
-| Clock network | 30.27 | 18.65 |
-| Sequential | 18.30 | 8.88 |
-| Combinational | 0.59 | 0.65 |
-| Leakage | 0.14 | 0.14 |
+| Figure (mW) | 1.0 frozen (R3) | 1.1 frozen before the mend (C17) | Frozen, C18 |
+|---|---|---|---|
+| Total | 132.66 | 111.68 | 111.01 |
+| SRAM macros (Liberty and estimate) | 83.49 | 83.49 | 83.49 |
+| Logic (goal 36.0) | 49.17 | 28.19 | 27.51 |
+| Clock network | 30.27 | 18.65 | 18.00 |
+| Sequential | 18.30 | 8.88 | 8.89 |
+| Combinational | 0.59 | 0.65 | 0.62 |
+| Leakage | 0.14 | 0.14 | 0.14 |
 
-The detailed route of 1.1's frozen level took 1 h 09 min with 10 threads
-alone (C16, three repair rounds in the session) and 1 h 37 min beside an
-ECO route (C17); release 1.0's took 1 h 47 min in R3. The ECO level's
-route of 1.1 has not been timed to its end (E9 stopped after 2 h 10
-min); release 1.0's took 2 h 43 min in R3.
-
-Release 1.0, as signed off:
-
-- Run R3, one `make signoff` of a clean checkout of commit 89f96bd into an
-  empty build folder, built both levels and gave SIGNOFF PASS for
-  `carport_seq` and for `carport_seq_eco` against the same locked limits,
-  and every own check of both levels passed (record runs/r3_release.rst).
-- Frozen level. Run C14 (`make signoff` of a clean checkout of commit
-  fce1e75) first signed it off (runs/c14_clean_build.rst); R1, R2 and R3
-  built the same database byte for byte. What closed the level is the
-  repair on the extracted route in the router's own session
-  (`flow/route_repair.tcl`, plan section 9.7).
-- ECO level (kit update: nine banned masters, +10% wire capacitance on
-  li1 to met3). Run R2, the ECO of commit a4eb8be on that database, first
-  signed it off (runs/r2_release.rst); R3 built the same ECO database byte
-  for byte: 55 banned instances swapped, none left; the block routed
-  again with one repair in the route's session and a clock balance of 48
-  buffers ahead of the control band's clk_core leaves, which took the
-  register skew from 0.720 to 0.555 ns at ss.
-- Release 1.0: `signoff run --release` gave SIGNOFF PASS on both
-  configurations in R3's build (runs/r3_release.rst, section 6).
-- At release 1.0 nothing was open in signoff/pending. The SRAM's timing and power rest on
-  its typical model, so every figure with an SRAM arc is an estimate.
-- Hand-off views of both levels are written and checked by `make views`
-  in R3's build; the integration notes are in doc/integration.rst.
-- The RTL of 1.0 is frozen at commit b63615c; release 1.1 changes
-  seq_channel only (plan, section 13).
+The detailed route of C18 took 1 h 58 min with 10 threads alone (three
+repair rounds in the session, five antenna rounds in each of the first two),
+and `make route` 2 h 33 min from synthesis. Release 1.0's ECO route took 2 h
+43 min in R3.
 
 The targets are compared with the measured results in the following table.
-The frozen level's figures come from C14's sign-off and own checks (commit
-fce1e75), which R1, R2 and R3 repeated to the figure; the ECO level's from
-run R2 (commit a4eb8be on that database), which R3 (commit 89f96bd)
-repeated to the figure.
+The frozen level's figures are C18's sign-off and own checks. The ECO
+level's are release 1.0's (run R2, repeated to the figure by R3), since the
+current design's ECO level is not built.
 
-| Target | Limit | Frozen level (C14, R1, R2, R3) | ECO level (R2, R3) |
+| Target | Limit | Frozen level (C18) | ECO level (release 1.0, R2, R3) |
 |---|---|---|---|
-| Bench, all runs | pass | 14 of 14 items, RTL and routed netlist; gatesim 18 of 18 | 14 of 14; gatesim 18 of 18 |
-| Line and branch coverage | 90% | 99.8% lines, 96.6% branches | passes |
-| Mutants caught | 26 of 30, 14 of 20 control | 93.3%, control 100% | passes |
-| Synthesized size | at most 1.5 x 74,000 | 59,189 cells, passes | same netlist |
-| Die area | at most 6,700,000 um2 | 3,266.46 x 2,050.88 um, 6,699,117 um2 | unchanged (frozen comparison passes) |
-| Global-route overflow | 0 | 0 | 0 |
-| Sign-off setup, ss | at least 0 | +0.092 ns (TNS 0) | +0.059 ns (TNS 0) |
-| Sign-off hold, ff | at least 0 | +0.032 ns | +0.031 ns |
-| Port registers from the mean | 0.5 ns | 0.351 ns clk_core at ss | 0.254 ns clk_core at ss |
-| Clock-pin slew, tt | 150 ps | 142 ps, no pin over | 149.7 ps, no pin over |
-| clk_core register skew, ss / ff | 0.625 ns (plan 11.1) | 0.624 / 0.204 ns | 0.555 / 0.164 ns |
-| clk_core mean insertion, ss / ff | 5.7 / 2.1 ns (plan 11.2) | 5.133 / 1.903 ns | 5.289 / 1.958 ns |
-| SRAM clock pins from the register mean | 0.5 ns | -0.327 to +0.174 ns at ss | -0.375 to +0.130 ns at ss |
+| Bench, all runs | pass | 17 of 17 items, 12 runs, RTL; gatesim 24 of 24 | 14 of 14; gatesim 18 of 18 |
+| Line and branch coverage | 90% | 99.8% lines, 96.0% branches | passes |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, control 20 of 20 | passes |
+| Synthesized size | at most 1.5 x 74,000 | 59,679 cells, passes | 59,189 cells |
+| Die area | at most 6,700,000 um2 | 3,266.46 x 2,050.88 um, 6,699,117 um2 | unchanged |
+| Logic power, tt | 36.0 mW | 27.51 mW | 50.02 mW (goal added in 1.1) |
+| Sign-off setup, ss | at least 0 | +0.200 ns (TNS 0) | +0.059 ns (TNS 0) |
+| Sign-off hold, ff | at least 0 | +0.039 ns | +0.031 ns |
+| Port registers from the mean | 0.5 ns | 0.248 ns clk_core at ss (func) | 0.254 ns clk_core at ss |
+| Clock-pin slew, tt | 150 ps | 123.2 ps, no pin over | 149.7 ps, no pin over |
+| clk_core register skew, ss / ff | 0.625 ns (plan 11.1) | 0.439 / 0.155 ns | 0.555 / 0.164 ns |
+| clk_core mean insertion, ss / ff | 5.7 / 2.1 ns (plan 11.2) | 5.140 / 1.896 ns | 5.289 / 1.958 ns |
+| SRAM clock pins from the register mean | 0.5 ns | -0.339 to -0.022 ns at ss | -0.375 to +0.130 ns at ss |
 | Slew and load | none over | 0 slew pins, 0 load pins at every corner | 0 slew pins, 0 load pins at every corner |
 | Antenna | none | 0 nets | 0 nets |
 | DRC (kit deck), router markers | 0 | 0; router 0 | 0; router 0 |
-| LVS | clean | clean | clean |
+| LVS | clean | clean (559,989 instances) | clean |
 | Static IR drop | 3% | 0.051% VPWR, 0.035% VGND | 0.051% VPWR, 0.035% VGND |
 | Hold-buffer share | under 8% | 0.03% (20 buffers) | 0.03% (20 buffers) |
 | Banned masters (ECO) | none | n/a | none (55 swapped) |
-| Detailed route | about 1 h | R3: 1 h 47 in all (first route, three antenna rounds, the repair and its route), alone | R3: 2 h 43 for the whole block, five antenna rounds, one repair and the clock balance, beside the frozen level's sign-off |
 
 Timing figures are the sign-off's worst path at the corner named. The SRAM
 has only a typical timing model, so every figure that includes an SRAM arc
