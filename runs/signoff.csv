@@ -21,16 +21,17 @@ carport_seq_eco,bench_cycles,91778
 carport_seq_eco,bench_edges_per_fire,3840
 carport_seq_eco,bench_fire_end_ns,1.14696e+06
 carport_seq_eco,bench_fire_start_ns,1.09548e+06
-carport_seq_eco,cell_area_um2,728208
+carport_seq_eco,cell_area_um2,749762
 carport_seq_eco,core_area_um2,6.58697e+06
 carport_seq_eco,die_area_um2,6.69912e+06
-carport_seq_eco,excepted_endpoints,51892
+carport_seq_eco,excepted_endpoints,53950
 carport_seq_eco,exceptions,7
-carport_seq_eco,hold_slack_ns,0.030698
+carport_seq_eco,hold_slack_ns,0.041371
+carport_seq_eco,logic_power_mw,28.0541
 carport_seq_eco,max_delays_ns,118.5
 carport_seq_eco,period_ns,12.5
-carport_seq_eco,power_mw,133.507
-carport_seq_eco,setup_slack_ns,0.058778
-carport_seq_eco,synth_cells,59189
-carport_seq_eco,timed_endpoints,66125
-carport_seq_eco,wire_length_um,4.19337e+06
+carport_seq_eco,power_mw,111.548
+carport_seq_eco,setup_slack_ns,0.054108
+carport_seq_eco,synth_cells,59679
+carport_seq_eco,timed_endpoints,67670
+carport_seq_eco,wire_length_um,4.28347e+06
