@@ -417,8 +417,7 @@ fix that followed and the test or run that covers each.
      - high
      - The ECO's route makes both route limits after its clock balance
        (plan section 9.7).
-     - clock-pin slew at tt in the ECO level's sign-off (the next ECO
-       run)
+     - clock-pin slew at tt in the ECO level's sign-off (run E11)
    * - C26
      - The 0.225 ns target at ss rests on one net's ratio of ss to tt
        slew.
@@ -469,7 +468,10 @@ Run C17 gave the following for these findings. C24: hold at ff was
 clock pin read 142.5 ps at tt (C16: 150.51 ps). C27: the skew was 0.437
 ns at ss and 0.177 ns at ff. C28: setup at ss was +0.103 ns and the
 stage-slack check passed. C29: the load check passed at every corner.
-C25 waits for the ECO level's route.
+C25: the ECO of C18's database (run E11) made both route limits after its
+clock balance (one buffer on an SRAM output), and the worst clock pin read
+128.8 ps at tt in the ECO level's sign-off, with none over 150 ps (release
+1.0's ECO level, before the split: 149.7 ps).
 
 5. Reset mend
 =============

@@ -31,15 +31,21 @@ apart from dates and build paths in file headers.
 
 Release 1.1 adds clock gates to the channels and rebuilds the clk_core tree
 for power, and the current design also mends three reset faults (Carport-SEQ
-specification, sections 2.2 and 13). Its frozen level is signed off (run
-C18), its ECO level is not built yet, and every view and figure in these
-notes is that of release 1.0 unless it names C18. The frozen level of C18
-keeps the outline, pins, macros, keep-out and power grid, and differs for
-the chip in three ways. The mean clk_core arrival at the registers is 5.140
-ns at ss_100C_1v60 and 1.896 ns at ff_n40C_1v95 (release 1.0: 5.134 and
-1.904 ns). The block's power on the workload is 111.0 mW at tt_025C_1v80
-(release 1.0: 132.7 mW). ``rail_sel`` and the fault pins go to 0 as
-``rst_core_n`` asserts (section 5.2). Its views have not been written.
+specification, sections 2.2 and 13). Both its levels are signed off: the
+frozen level in run C18 (record c18_reset_rebuild.rst) and the ECO level in
+run E11, the ECO of C18's database (record e11_eco_c18.rst), with
+``signoff run --release`` passing for both. "C18 views" and "E11 views" are
+``make views-frozen`` and ``make views-eco`` on those databases. The
+outline, pins, pin order, macros, keep-out and power grid are those of
+release 1.0, so the sections on them keep the runs that measured them
+(P8, C14), and C18 and E11 views passed the same pin and strap checks.
+Every figure that the clock tree, the logic or the routing decides (clock
+arrivals, reference registers, scan chains, power and timing) is given for
+C18 and E11. For the chip, release 1.1 differs from release 1.0 in its
+clock arrivals (sections 5.1, 7.2 and 8.2), its power (111.0 mW at
+tt_025C_1v80 against 132.7 mW), its scan chains (section 6), and in
+``rail_sel`` and the fault pins, which go to 0 as ``rst_core_n`` asserts
+(section 5.2).
 
 1.1 Hand-off files
 ------------------
@@ -66,7 +72,9 @@ CORNER is ss_100C_1v60, tt_025C_1v80 or ff_n40C_1v95, and MODE is func or
 shift. Each level takes 17 OpenROAD sessions of 3 threads, so the target
 should be given ``-j2``. On the P8 database both levels took 15 minutes that
 way (P8 views), and the frozen level of C14 took 11 minutes beside two
-other runs (C14 views).
+other runs (C14 views). On C18's database the frozen level took 10 minutes
+with one job beside the ECO's route (C18 views), and the ECO level 8
+minutes with ``-j2`` beside a sign-off run (E11 views).
 
 2. Outline and pins
 ===================
@@ -143,7 +151,8 @@ ports of ``carport_seq.pg.v``: every port must have a pin of the same
 direction, on the same layer, with the same centre to 0.001 um, touching its
 edge of the outline, and VPWR and VGND must have shapes on met5 alone. On the
 P8 database 929 signal pins and 149 straps passed (P8 views), and the same
-on C14's (C14 views). The check fails on a copy with one pin renamed and one moved by 0.46 um
+on C14's (C14 views), C18's (C18 views) and E11's (E11 views), whose pin
+order files are equal. The check fails on a copy with one pin renamed and one moved by 0.46 um
 (``make views-lef-bad``).
 
 3. Power
@@ -174,11 +183,12 @@ straps below the keep-out. The abstract obstructs met5 over the whole outline,
 strap ends included, so these joins are drawn by the chip's power-grid step as
 special wires, not by its signal router.
 
-The static IR drop of C14 sign-off was 0.051% on VPWR (0.92 mV) and 0.035%
+The static IR drop of C14 sign-off, and again of C18 and E11 sign-off, was 0.051% on VPWR (0.92 mV) and 0.035%
 on VGND with every met5 strap fed, against a limit of 3%. A chip grid that
 feeds fewer straps, or one end of each, gives a larger drop and must be
-checked again. The power on the workload was 132.7 mW at tt_025C_1v80 (C14
-sign-off). It is an estimate, because the SRAM's power is only what its
+checked again. The power on the workload at tt_025C_1v80 was 111.0 mW on
+the frozen level (C18 sign-off) and 111.5 mW on the ECO level (E11
+sign-off); release 1.0 gave 132.7 mW (C14 sign-off). It is an estimate, because the SRAM's power is only what its
 typical Liberty model gives, and IR drop takes 6 mW for each SRAM.
 
 4. Fuse keep-out
@@ -215,22 +225,26 @@ The three clocks are mutually asynchronous, and each has one tree from its
 pin. The chip's clock tree should allow for the insertion delay of the
 block's trees, because the port budgets count from it (section 7.2). The
 clocks are given in the following table, with the mean clock arrival at the
-block's registers at each corner (C14 sign-off).
+block's registers at each corner on the frozen level (C18 views, from
+the header of each hand-off SDC). The ECO level's arrivals are given in
+section 8.2.
 
 ==========  =====  ================  =======  ========  ======================
 Clock       Edge   Pin centre (um)   func     shift     Mean arrival ss / tt /
                                                         ff (ns)
 ==========  =====  ================  =======  ========  ======================
-clk_core    south  x 1,633.23        12.5 ns  50 ns     5.134 / 2.871 / 1.904
-clk_data    west   y 1,354.90        16 ns    50 ns     1.793 / 1.001 / 0.663
-clk_reg     north  x 112.01          40 ns    50 ns     2.637 / 1.494 / 1.011
+clk_core    south  x 1,633.23        12.5 ns  50 ns     5.140 / 2.868 / 1.896
+clk_data    west   y 1,354.90        16 ns    50 ns     1.770 / 0.984 / 0.654
+clk_reg     north  x 112.01          40 ns    50 ns     2.601 / 1.476 / 0.998
 ==========  =====  ================  =======  ========  ======================
 
 Both SRAM ports are clocked by clk_core, each pin by a buffer of its own
-beside the macro. Their arrivals lay -0.327 to +0.174 ns from the register
-mean at ss (C14, own clock-tree check). clk_data and clk_reg each enter
+beside the macro. Their arrivals lay -0.339 to -0.022 ns from the register
+mean at ss on the frozen level (C18, own clock-tree check) and -0.433 to
+-0.032 ns on the ECO level (E11). clk_data and clk_reg each enter
 through a clkbuf_16 10 um inside their pin. The register skew of clk_core
-was 0.624 ns at ss and 0.204 ns at ff (C14), against the plan's limit of
+was 0.439 ns at ss and 0.155 ns at ff on the frozen level (C18) and 0.523
+and 0.177 ns on the ECO level (E11), against the plan's limit of
 0.625 ns for the built trees.
 
 5.2 Resets
@@ -240,7 +254,8 @@ Each clock has its own active-low reset, which asserts asynchronously and is
 released inside the block by a reset synchronizer. Every clock must run while
 any reset is asserted. A reset must be held for at least the length given in
 the following table (Carport-SEQ specification, section 2.3), alone or
-together with the others. The pin centres are those of C14 views.
+together with the others. The pin centres are those of C14, C18 and E11
+views.
 
 ==========  =====  ================  ===============
 Reset       Edge   Pin centre (um)   Minimum length
@@ -268,25 +283,26 @@ be held inactive by the tester during shift.
 
 The block has 16 scan chains, each on one clock. Chain n runs from
 ``scan_in[n]`` to ``scan_out[n]``. The chains are given in the following
-table (C14, from the chain order of its scan stitching, the same as P8's).
+table (C18, from the chain order of its scan stitching; the ECO keeps the
+chains).
 
 =========================  ==========  =============================
 Chains                     Clock       Flops in each chain
 =========================  ==========  =============================
-0, 2, 3, 5, 6, 8, 10,      clk_core    765
-11, 13
-1, 4, 7, 9, 12             clk_core    764
+0, 2, 3, 4, 6, 7, 9,       clk_core    765
+10, 11, 13
+1, 5, 8, 12                clk_core    764
 14                         clk_data    337
-15                         clk_reg     97
+15                         clk_reg     98
 =========================  ==========  =============================
 
-The chains hold 11,139 flops, and a full load takes 765 shift cycles. The
+The chains hold 11,141 flops, and a full load takes 765 shift cycles. The
 flow stitches the chains by location after global placement and writes their
 order to ``build/flow/3_2_scan_chains.chains``, so the patterns must be made
 from the chain file of the delivered database. The scan-flush own check
 shifted all 16 chains of the P8 routed netlist and found every flop in its
-place (P8 sign-off), and the same on C14's routed netlist (C14, own
-checks run in its build).
+place (P8 sign-off), and the same on the routed netlists of C14, C18 and
+E11 (own checks run in their builds).
 
 7. Timing
 =========
@@ -329,8 +345,8 @@ with a 10% derate. No SRAM pin lies on any port arc of the views (P8 views),
 but the ss and ff views still rest on that model through the SRAM clock pins
 on the clk_core tree. Their library comment and file header mark them as
 estimates, and the tt view says that the SRAM model matches its corner.
-On C14's database the views again have no SRAM pin on a port arc (C14
-views).
+On the databases of C14, C18 and E11 the views again have no SRAM pin on
+a port arc (C14, C18 and E11 views).
 
 7.2 Hand-off SDC
 ----------------
@@ -348,22 +364,22 @@ section 6. The clocks, case analysis, loads, driving cells, derates and
 exceptions are carried over as read.
 
 The reference registers and the arrivals at their clock pins are given in
-the following table (C14 views), without the suffix that synthesis adds to
+the following table for the frozen level (C18 views), without the suffix that synthesis adds to
 register names (``$_DFF_P_`` and the like). The registers are the same in
 func and shift, and the header of each hand-off SDC names the full clock pin.
 
 ==============  ==========  =====================================================  ===============
 Corner          Clock       Reference register                                     Early / late ns
 ==============  ==========  =====================================================  ===============
-ss_100C_1v60    clk_core    g_bank[7].u_bank/u_memory/trim_fire_phase[3]           4.876 / 5.389
-ss_100C_1v60    clk_data    u_print_rx/fifo[2][17]                                 1.703 / 1.883
-ss_100C_1v60    clk_reg     u_reg_port/hold_wdata[8]                               2.509 / 2.773
-tt_025C_1v80    clk_core    g_bank[1].u_bank/g_channel[16].u_channel/last          2.727 / 3.014
-tt_025C_1v80    clk_data    u_print_rx/fifo[5][16]                                 0.951 / 1.051
-tt_025C_1v80    clk_reg     u_reg_port/hold_wdata[8]                               1.419 / 1.568
-ff_n40C_1v95    clk_core    g_bank[7].u_bank/u_refill/compute_edge_tick[6]         1.808 / 1.998
-ff_n40C_1v95    clk_data    u_print_rx/stage_word[25]                              0.629 / 0.695
-ff_n40C_1v95    clk_reg     u_reg_port/hold_wdata[8]                               0.960 / 1.061
+ss_100C_1v60    clk_core    g_bank[0].u_bank/g_channel[4].u_channel/edge_tick[6]   4.883 / 5.397
+ss_100C_1v60    clk_data    u_print_rx/in_frame                                    1.686 / 1.863
+ss_100C_1v60    clk_reg     u_reg_port/hold_wdata[25]                              2.471 / 2.731
+tt_025C_1v80    clk_core    g_bank[6].u_bank/g_channel[31].u_channel/request       2.725 / 3.012
+tt_025C_1v80    clk_data    u_print_rx/in_frame                                    0.938 / 1.036
+tt_025C_1v80    clk_reg     u_reg_port/reg_rdata[19]                               1.402 / 1.550
+ff_n40C_1v95    clk_core    g_bank[0].u_bank/g_channel[0].u_channel/edge_tick[6]   1.801 / 1.991
+ff_n40C_1v95    clk_data    u_print_rx/in_frame                                    0.622 / 0.687
+ff_n40C_1v95    clk_reg     u_reg_port/u_complete_sync/q                           0.948 / 1.048
 ==============  ==========  =====================================================  ===============
 
 The register differs between corners, so each corner has its own file. For
@@ -371,7 +387,8 @@ each mode and corner, ``make views`` times the block once under the committed
 SDC and once under the hand-off SDC alone, and compares the worst setup and
 hold slack, rise and fall, through every port. The check fails on any
 difference over 0.01 ps. On C14's database all 929 signal ports agreed in
-both modes at every corner, with at most 0.008 ps between them (C14 views).
+both modes at every corner, with at most 0.008 ps between them (C14 views),
+and on C18's with at most 0.004 ps (C18 views).
 The check fails on a copy with the ``fire_trig`` setup budget moved by 10 ps
 (``make views-sdc-bad``).
 
@@ -386,30 +403,34 @@ dlygate and dlymetal delay cells, clkbuf_1, clkinv_1 and mux2_1 and adds
 10% of wire capacitance on li1 to met3. The ECO keeps the outline, pins,
 pin order, ports, macro places, keep-out and power grid of the frozen
 database, and changes only cell sizes, buffers and like swaps. The
-figures below are those of run R2 (record r2_release.rst).
+figures below are those of run E11 (record e11_eco_c18.rst), the ECO of
+C18's database.
 
-- Banned instances: 55 before (34 clkinv_1, 20 dlygate4sd3_1, 1
-  clkbuf_1), none after. They were swapped for clkinv_2, the
-  clkdlybuf4s15_1 and clkdlybuf4s50_1 delay buffers of the same pins, and
-  clkbuf_2.
-- Before the route, 10 cells were sized up for the setup of the register
-  port's read path (-0.482 ns under the new capacitance, +0.081 ns after).
+- Banned instances: 29 before (9 clkinv_1, 20 dlygate4sd3_1), none after.
+  They were swapped for clkinv_2 and the clkdlybuf4s15_1 and
+  clkdlybuf4s50_1 delay buffers of the same pins.
+- Under the new capacitance, clk_core setup at ss was -0.265 ns on 10
+  SRAM address paths; before the route 16 cells were resized for them.
 - The whole block was routed again from its placement, since a routed
   database did not converge when routed in place. In the route's own
-  session one repair resized 76 cells and added 200 buffers.
-- The clk_core tree was balanced on the extracted route: 48 clkbuf_2
-  ahead of the control band's leaves took the register skew at ss from
-  0.720 to 0.555 ns (0.164 ns at ff), under the 0.625 ns that the plan
-  sets for the built trees. The mean insertion delay is 5.289 ns at ss
-  and 1.958 ns at ff (frozen level 5.133 and 1.903 ns).
-- After the ECO, setup is +0.059 ns at ss and hold +0.031 ns at ff, with
-  TNS 0 (R2 sign-off). The clk_core port skew is 0.254 ns at ss and the
-  clock-pin slew 149.7 ps at tt, against limits of 0.5 ns and 150 ps.
+  session two repair rounds sized 59 cells and added 200 buffers.
+- The clk_core tree was balanced on the extracted route: 38 buffers ahead
+  of the earliest leaves took the register skew at ss from 0.650 to 0.523
+  ns (0.177 ns at ff), under the 0.625 ns that the plan sets for the built
+  trees. The mean insertion delay is 5.320 ns at ss and 1.958 ns at ff
+  (frozen level 5.140 and 1.896 ns).
+- After the ECO, setup is +0.054 ns at ss and hold +0.041 ns at ff, with
+  TNS 0 (E11 sign-off). The clk_core port skew is 0.267 ns at ss in func
+  mode and the clock-pin slew 128.8 ps at tt, against limits of 0.5 ns and
+  150 ps.
+
+Release 1.0's ECO (run R2, record r2_release.rst) swapped 55 instances
+and added 48 buffers in its clock balance.
 
 8.2 Views of the ECO level
 --------------------------
 
-``make views-eco`` on R2's database wrote every view of section 1.1 (R2
+``make views-eco`` on E11's database wrote every view of section 1.1 (E11
 views). The abstract LEF passed the same pin and strap check as the frozen
 level's (929 signal pins, VPWR and VGND on 149 met5 straps), and the
 hand-off SDC agreed with the committed SDC at all 929 signal ports in
@@ -418,24 +439,24 @@ level's views rest on the updated rules at every corner, and its ss and
 ff Liberty views are marked as estimates in the same way (section 7.1).
 
 The reference registers of the ECO level's hand-off SDC and the arrivals
-at their clock pins are given in the following table (R2 views). The
+at their clock pins are given in the following table (E11 views). The
 clocks arrive later than on the frozen level, because of the added wire
 capacitance, so the two levels' SDC files differ in their delays.
 
 ==============  ==========  =====================================================  ===============
 Corner          Clock       Reference register                                     Early / late ns
 ==============  ==========  =====================================================  ===============
-ss_100C_1v60    clk_core    g_bank[5].u_bank/g_channel[3].u_channel/edge_tick[5]   5.024 / 5.553
-ss_100C_1v60    clk_data    u_print_rx/stage_word[29]                              1.767 / 1.953
-ss_100C_1v60    clk_reg     u_reg_port/hold_wdata[31]                              2.568 / 2.838
-tt_025C_1v80    clk_core    g_bank[5].u_bank/g_channel[25].u_channel/edge_tick[1]  2.810 / 3.106
-tt_025C_1v80    clk_data    u_print_rx/fifo[6][3]                                  0.988 / 1.092
-tt_025C_1v80    clk_reg     u_reg_port/acknowledged                                1.455 / 1.608
-ff_n40C_1v95    clk_core    g_bank[6].u_bank/g_channel[3].u_channel/edge_tick[1]   1.860 / 2.056
-ff_n40C_1v95    clk_data    u_print_rx/stage_word[22]                              0.651 / 0.720
-ff_n40C_1v95    clk_reg     u_reg_port/hold_addr[11]                               0.984 / 1.088
+ss_100C_1v60    clk_core    g_bank[7].u_bank/g_channel[15].u_channel/edge_tick[4]  5.054 / 5.586
+ss_100C_1v60    clk_data    u_print_rx/frame_sent                                  1.809 / 1.999
+ss_100C_1v60    clk_reg     u_reg_port/hold_addr[14]                               2.528 / 2.794
+tt_025C_1v80    clk_core    g_bank[5].u_bank/g_channel[17].u_channel/step[0]       2.823 / 3.120
+tt_025C_1v80    clk_data    u_print_rx/frame_sent                                  1.007 / 1.113
+tt_025C_1v80    clk_reg     u_reg_port/hold_wdata[16]                              1.436 / 1.587
+ff_n40C_1v95    clk_core    g_bank[0].u_bank/u_memory/access_found_busy            1.860 / 2.056
+ff_n40C_1v95    clk_data    u_print_rx/frame_sent                                  0.662 / 0.732
+ff_n40C_1v95    clk_reg     u_reg_port/hold_wdata[29]                              0.970 / 1.073
 ==============  ==========  =====================================================  ===============
 
 The chip must take the views of the level that it builds with. Both
-levels are signed off (release 1.0); the ECO level's are the ones for the
+levels are signed off (C18 and E11); the ECO level's are the ones for the
 updated kit.

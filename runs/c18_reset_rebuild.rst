@@ -173,3 +173,6 @@ database, its sign-off and own checks, the hand-off views of both levels
 and ``signoff run --release``. The ECO route took 2 h 43 min for release
 1.0, which did not fit after C18 in the same session. It stands in
 signoff/pending as eco-level.
+
+The ECO level of C18's database was built and signed off later, in run E11
+(record e11_eco_c18.rst).

@@ -481,6 +481,18 @@ macros as openroad reports it (design area and utilization over the core).
      - 0
      - 0 (kit deck), router 0
      - 6,699,117 um2 die, 46.9%
+   * - E11 ECO of bdaffe7 on C18's database (ECO level), and the release
+       bars of both levels
+     - bdaffe7 (release bars at 9582ab5 and 8913151)
+     - eco_final; SIGNOFF PASS, 30 checks; every own check passed; skew
+       0.523 ns at ss; logic power 28.05 mW; --release SIGNOFF PASS for
+       both configurations
+     - +0.054 at ss (sign-off, new rules)
+     - 0
+     - +0.041 at ff (sign-off, new rules)
+     - 0
+     - 0 (kit deck), router 0
+     - unchanged die, 46.9%
 
 2. Records
 ==========
@@ -517,8 +529,9 @@ Each decisive run has a short record beside this table:
 - C15, T18 and T19: c15_frozen_1_1.rst
 - T20, C16, T21, C17, E9 and E10: c16_trim_1_1.rst
 - C18a, C18b and C18: c18_reset_rebuild.rst
+- E11: e11_eco_c18.rst
 
 The main figures of the latest recorded runs, against which the sign-off's
 record check compares later runs, are in signoff.csv: the frozen level's
-from C18 and the ECO level's from R2, which R3 repeated (release 1.0). The sign-off command writes that file in a run with
+from C18 and the ECO level's from E11. The sign-off command writes that file in a run with
 ``--record``.

@@ -19,10 +19,14 @@ the control band, and the fuse keep-out in the north-east corner.
 
 The design is release 1.1 (channel clock gates and a clk_core tree with a
 tap per gate group, plan sections 4.2 and 11.1) with three reset faults
-mended (plan sections 2.2 and 13). Its frozen level is signed off (run C18).
-Its ECO level has **not been rebuilt** on that database yet, so this
-design is not signed off at both levels. The last design signed off at
-both levels is release 1.0 (commit 89f96bd, run R3).
+mended (plan sections 2.2 and 13). It is signed off at both levels: the
+frozen level in run C18 and the ECO level in run E11, and
+`signoff run --release` gave SIGNOFF PASS for both configurations in the
+same build (runs/e11_eco_c18.rst). Nothing is listed in signoff/pending.
+Release 1.1 is commit 8913151; the commits after it change only the
+records and documents. Unlike release 1.0, its two levels were built by
+three makes in one build folder, not by one `make signoff` into an empty
+build (runs/e11_eco_c18.rst, section 6).
 
 - Reset mend (commits 3d4c7f9 and 8ff63c1). The rail and fault-pin
   registers clear as `rst_core_n` asserts, the register port closes before
@@ -30,16 +34,22 @@ both levels is release 1.0 (commit 89f96bd, run R3).
   ahead of the swap. The bound of every clk_core and clk_data path is 12.5
   ns. The testbench runs reset_rails, reset_transfer and reset_swap fail on
   the RTL before the mend and pass after it (runs/c18_reset_rebuild.rst).
+  The frozen level was rebuilt from a clean checkout, not repaired by ECO,
+  so no ECO or metal-change patch was written for the mend; every script in
+  eco/ is one stage of the kit-update ECO (`make eco`).
 - Frozen level, run C18 (`make route` of a clean checkout of commit
   5eeba80, signed off from a clean checkout of commit 0f13cae on that
   build, whose flow inputs are the same): SIGNOFF PASS, 29 checks, and
-  every own check passed. Logic power 27.51 mW against the goal of 36.0
-  mW, setup +0.200 ns at ss, hold +0.039 ns at ff, clk_core register
-  skew 0.439 ns at ss (limit 0.625 ns), port skew 0.265 ns, clock-pin slew
-  123.2 ps at tt, DRC 0, LVS clean.
-- ECO level: open in signoff/pending (row eco-level). Its route took 2 h
-  43 min for release 1.0 and did not fit in the same session as C18.
-  Hand-off views (`make views`) and `signoff run --release` wait for it.
+  every own check passed.
+- ECO level, run E11 (`make signoff-eco` of a clone of commit bdaffe7 on
+  C18's build; only tests, documents and configuration differ from
+  5eeba80, so no flow stage was rebuilt): 29 banned instances swapped, the
+  block routed again (2 h 13 min at 10 threads), SIGNOFF PASS with 30
+  checks, and every own check of the ECO level passed.
+- Release bars: SIGNOFF PASS for carport_seq at commit 9582ab5 (30
+  checks) and for carport_seq_eco at commit 8913151 (31 checks), which
+  differ from bdaffe7 only in signoff/pending and runs/signoff.csv. `make views-frozen` and
+  `make views-eco` wrote and checked every hand-off view of both levels.
 - Mutants: 29 of 30 caught, 20 of 20 in control logic. The mutant runs keep
   seq_reset_control as RTL, because in their netlist form Verilator clears
   its reset synchronizers one evaluation late and the bench's check of
@@ -48,55 +58,57 @@ both levels is release 1.0 (commit 89f96bd, run R3).
 
 The logic power (total less the SRAMs' Liberty power and 6 mW estimate
 each) is broken down in the following table, from the sign-off's power
-check at tt_025C_1v80 on the workload. Release 1.0's ECO level gave 133.51
-mW in all (50.02 mW of logic) in run R3.
+check at tt_025C_1v80 on the workload.
 
-| Figure (mW) | 1.0 frozen (R3) | 1.1 frozen before the mend (C17) | Frozen, C18 |
-|---|---|---|---|
-| Total | 132.66 | 111.68 | 111.01 |
-| SRAM macros (Liberty and estimate) | 83.49 | 83.49 | 83.49 |
-| Logic (goal 36.0) | 49.17 | 28.19 | 27.51 |
-| Clock network | 30.27 | 18.65 | 18.00 |
-| Sequential | 18.30 | 8.88 | 8.89 |
-| Combinational | 0.59 | 0.65 | 0.62 |
-| Leakage | 0.14 | 0.14 | 0.14 |
+| Figure (mW) | 1.0 frozen (R3) | 1.0 ECO (R3) | Frozen, C18 | ECO, E11 |
+|---|---|---|---|---|
+| Total | 132.66 | 133.51 | 111.01 | 111.55 |
+| SRAM macros (Liberty and estimate) | 83.49 | 83.49 | 83.49 | 83.49 |
+| Logic (goal 36.0) | 49.17 | 50.02 | 27.51 | 28.05 |
+| Clock network | 30.27 | not recorded | 18.00 | 18.51 |
+| Sequential | 18.30 | not recorded | 8.89 | 8.89 |
+| Combinational | 0.59 | not recorded | 0.62 | 0.65 |
+| Leakage | 0.14 | not recorded | 0.14 | 0.14 |
 
-The detailed route of C18 took 1 h 58 min with 10 threads alone (three
-repair rounds in the session, five antenna rounds in each of the first two),
-and `make route` 2 h 33 min from synthesis. Release 1.0's ECO route took 2 h
-43 min in R3.
+The detailed route of C18 took 1 h 58 min with 10 threads alone, and
+`make route` 2 h 33 min from synthesis. The ECO's route stage took 2 h 13
+min (E11), and each sign-off run 45 to 50 minutes, most of it the DRC deck.
 
 The targets are compared with the measured results in the following table.
-The frozen level's figures are C18's sign-off and own checks. The ECO
-level's are release 1.0's (run R2, repeated to the figure by R3), since the
-current design's ECO level is not built.
+The frozen level's figures are C18's sign-off and own checks, and the ECO
+level's E11's.
 
-| Target | Limit | Frozen level (C18) | ECO level (release 1.0, R2, R3) |
+| Target | Limit | Frozen level (C18) | ECO level (E11) |
 |---|---|---|---|
-| Bench, all runs | pass | 17 of 17 items, 12 runs, RTL; gatesim 24 of 24 | 14 of 14; gatesim 18 of 18 |
-| Line and branch coverage | 90% | 99.8% lines, 96.0% branches | passes |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, control 20 of 20 | passes |
-| Synthesized size | at most 1.5 x 74,000 | 59,679 cells, passes | 59,189 cells |
+| Bench, all runs | pass | 17 of 17 items, 12 runs, RTL; gatesim 24 of 24 | 17 of 17; gatesim 24 of 24 |
+| Line and branch coverage | 90% | 99.8% lines, 96.0% branches | the same |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, control 20 of 20 | the same |
+| Synthesized size | at most 1.5 x 74,000 | 59,679 cells, passes | 59,679 cells |
 | Die area | at most 6,700,000 um2 | 3,266.46 x 2,050.88 um, 6,699,117 um2 | unchanged |
-| Logic power, tt | 36.0 mW | 27.51 mW | 50.02 mW (goal added in 1.1) |
-| Sign-off setup, ss | at least 0 | +0.200 ns (TNS 0) | +0.059 ns (TNS 0) |
-| Sign-off hold, ff | at least 0 | +0.039 ns | +0.031 ns |
-| Port registers from the mean | 0.5 ns | 0.248 ns clk_core at ss (func) | 0.254 ns clk_core at ss |
-| Clock-pin slew, tt | 150 ps | 123.2 ps, no pin over | 149.7 ps, no pin over |
-| clk_core register skew, ss / ff | 0.625 ns (plan 11.1) | 0.439 / 0.155 ns | 0.555 / 0.164 ns |
-| clk_core mean insertion, ss / ff | 5.7 / 2.1 ns (plan 11.2) | 5.140 / 1.896 ns | 5.289 / 1.958 ns |
-| SRAM clock pins from the register mean | 0.5 ns | -0.339 to -0.022 ns at ss | -0.375 to +0.130 ns at ss |
+| Logic power, tt | 36.0 mW | 27.51 mW | 28.05 mW |
+| Sign-off setup, ss | at least 0 | +0.200 ns (TNS 0) | +0.054 ns (TNS 0) |
+| Sign-off hold, ff | at least 0 | +0.039 ns | +0.041 ns |
+| Port registers from the mean | 0.5 ns | 0.248 ns clk_core at ss (func) | 0.267 ns clk_core at ss (func) |
+| Clock-pin slew, tt | 150 ps | 123.2 ps, no pin over | 128.8 ps, no pin over |
+| clk_core register skew, ss / ff | 0.625 ns (plan 11.1) | 0.439 / 0.155 ns | 0.523 / 0.177 ns |
+| clk_core mean insertion, ss / ff | 5.7 / 2.1 ns (plan 11.2) | 5.140 / 1.896 ns | 5.320 / 1.958 ns |
+| SRAM clock pins from the register mean | 0.5 ns | -0.339 to -0.022 ns at ss | -0.433 to -0.032 ns at ss |
 | Slew and load | none over | 0 slew pins, 0 load pins at every corner | 0 slew pins, 0 load pins at every corner |
 | Antenna | none | 0 nets | 0 nets |
 | DRC (kit deck), router markers | 0 | 0; router 0 | 0; router 0 |
-| LVS | clean | clean (559,989 instances) | clean |
+| LVS | clean | clean (559,989 instances) | clean (560,488 instances) |
 | Static IR drop | 3% | 0.051% VPWR, 0.035% VGND | 0.051% VPWR, 0.035% VGND |
-| Hold-buffer share | under 8% | 0.03% (20 buffers) | 0.03% (20 buffers) |
-| Banned masters (ECO) | none | n/a | none (55 swapped) |
+| Hold-buffer share | under 8% | 0.03% (20 buffers) | 0.03% |
+| Banned masters (ECO) | none | n/a | none (29 swapped) |
 
 Timing figures are the sign-off's worst path at the corner named. The SRAM
 has only a typical timing model, so every figure that includes an SRAM arc
 is an estimate.
+
+![Routed ECO level](runs/layout_routed_e11.png)
+
+The picture above shows the ECO level of E11 (met2 to met4, with the
+SRAMs drawn as outlines only).
 
 ## Release 1.0
 
