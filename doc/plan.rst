@@ -859,7 +859,8 @@ worst register clock pin at 0.229 ns at ss and the worst load 3.0 fF
 inside its limit, with setup and hold unchanged (trial T21). The ECO's
 route makes the same two repairs after its clock balance, because the
 updated capacitance adds to both: release 1.0's ECO level read 149.7 ps
-of clock-pin slew at tt.
+of clock-pin slew at tt, and release 1.1's, with both repairs, 128.8 ps
+(run E11).
 
 Run E8, the ECO of C14's database, ended its three repairs with 4 slew
 pins at 0.759 ns, on a register net in bank 2 that is too short for a
@@ -881,7 +882,9 @@ and the nets that the buffers change are routed again in the same session
 (eco/clock_balance.tcl, commit a4eb8be). In run R2 that gave 48 buffers,
 all ahead of control-band leaves, and a skew of 0.555 ns at ss on the
 route session's extraction, with setup and hold as before (record
-r2_release.rst).
+r2_release.rst). In run E11, the ECO of C18's database, it gave 38
+buffers and took the skew from 0.650 to 0.523 ns (record
+e11_eco_c18.rst).
 
 10. Power grid
 ==============
@@ -1078,7 +1081,11 @@ hold slack at ff_n40C_1v95 and a register skew within the limit of section
 11.1, and the ECO repairs setup and skew on its own route. An earlier form
 of this section asked for 0.6 ns of setup slack and 0.1 ns of the skew limit
 in hand, from run K1 on the P8 database, which R2 showed the ECO does not
-need.
+need. The ECO of release 1.1 (run E11, on C18's database) took setup at
+ss_100C_1v60 from +0.200 to -0.265 ns on 10 SRAM address paths under the
+updated rules, and its repair (16 cells resized before its route, two
+repair rounds on the new route) and clock balance brought it to +0.054 ns
+in the sign-off, with 0.041 ns of hold at ff_n40C_1v95.
 
 11.4 clk_core budget
 --------------------
